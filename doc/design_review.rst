@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has a failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Findings R12 and later were found by the project during design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With low-pass and high-pass rows leaving together on even rows, an even
+       row carries 2,304 level-1 records in 2,048 cycles and odd rows none; the
+       tree coder and the single-port reversal buffer then hold the input to
+       3.0 cycles per pixel.
+     - serious
+     - d[n] leaves on the following odd row from the column state; one output
+       row per input row at every level; tree coder rated at one record per
+       cycle.
+     - Testbench run ``workload`` (``FIGURE cycles_per_pixel``, limit 2.0);
+       records per row in ``python3 model/check.py``.
+   * - R2
+     - ``lift_l25`` rated at the average: in a row where LL1 to LL4 meet, 960
+       samples arrive in 2,048 cycles, 5,760 cycles at one sample per 6 cycles.
+     - serious
+     - ``lift_l25`` takes one column step every 2 cycles.
+     - Testbench runs ``workload`` and ``textured``.
+   * - R3
+     - The last row cannot be mirrored from (w, v): the column histories
+       0, 0, 100, 0 and 0, 350, 0, -50 leave the same words but need different
+       d and s. The first rows need d[-1] = d[0] before it exists.
+     - serious
+     - Stripe height checked against ``pix_eof``; the last odd row is finished
+       on arrival; 4x[0] + 2 stored at row 1 and 2d[0] added at row 2.
+     - Testbench run ``histories`` (both histories at every column phase, in
+       the first and last rows); model round trip.
+   * - R4
+     - A 32-row stripe has one row of HL5, LH5 and HH5: 48 top halves per
+       component get no bottom half and cannot be decoded.
+     - serious
+     - Stripe height a multiple of 64, refused otherwise; a frame that ends
+       inside a stripe is a frame error and is padded.
+     - Testbench run ``framing`` (32-row frame, refused ``CONFIG`` write,
+       short row).
+   * - R5
+     - Level 2 to 5 chroma state needs 33 to 35 bits per column; HH5 reaches
+       32,564 for chroma at +-4095. Margins are thin.
+     - moderate
+     - Widths derived exactly and confirmed by the model's worst-case search;
+       level 2 to 5 state packed across words.
+     - ``python3 model/check.py`` (bounds); testbench run ``extremes``.
+   * - R6
+     - A core reset after a completed write makes the ring see a response
+       nobody asked for and the core replay the held write; a ring reset alone
+       makes the core run an all-zero command; a command sent during core
+       reset runs after it.
+     - serious
+     - Each side's reset crosses as a synchronized level; the other side
+       follows the toggles and acts on none; the ring node answers not-ready
+       while the core is in reset.
+     - Testbench runs ``core_reset`` and ``ring_reset``, each with a ring
+       access and a pixel in the first cycle after the reset ends.
+   * - R7
+     - With ``cod_tready`` low the packer's clock gate is closed, so a core
+       reset leaves the old beat on ``cod_tvalid``.
+     - moderate
+     - ``clock_gate`` ORs the synchronized reset into the enable.
+     - Testbench run ``tready_reset``; four-state simulation after reset.
+   * - R8
+     - Every ring-domain path needs about 290 ps of hold padding at FF, 700 to
+       2,000 delay cells for about 100 paths, and the platform bars the HB
+       delay cells.
+     - moderate
+     - Ring domain kept to the ring stage and two registers; budget of up to
+       2,000 delay cells; HB cells freed in the flow.
+     - Sign-off hold at FF in both modes; cell count by type in the run
+       record.
+   * - R9
+     - Every fakeram input needs about 50 ps of hold at each corner, five
+       delay cells for each of 1,108 inputs, 5,500 cells not in the plan.
+     - moderate
+     - Channels at the pin edges sized for them, counted in the instance
+       budget.
+     - Placement run: utilization and congestion at the pin edges after hold
+       repair, in the run record.
+   * - R10
+     - Suppressing the records of an all-zero Cb tree leaves Cb's region short
+       while Y's fills, so the shared swap overflows or drains unwritten
+       words.
+     - serious
+     - Records are always written; a record in an all-zero subtree is marked
+       and gets no bins.
+     - Revision 1 bench on a gray image with textured Y (``zerotree``
+       vectors); the late change's cell count, moves and equivalence in its
+       run record.
+   * - R11
+     - A level 2 to 5 group has 16 modeled bins, not 12; the stripe bound is
+       7.5 per pixel.
+     - moderate
+     - Plan corrected; lane count chosen for size, rate measured.
+     - Testbench run ``workload``; bins per lane in ``python3 model/check.py``.
+   * - R12
+     - With every stripe coded on its own, the records that depend on a
+       stripe's last row (about 2,000 per component at 64 rows) exceed the
+       tree coder's spare capacity in that row and the next two, so each
+       stripe boundary stalls the input for about 1,400 cycles (2.02 cycles
+       per pixel).
+     - serious
+     - The coded stream is continuous within a frame: each level emits a
+       stripe's pending last rows during the next stripe's rows 0 and 1, and
+       the frame is closed by a flush after ``pix_eof``. The record order is
+       fixed by positions (depth-first event order), so the decoder knows it.
+     - Testbench runs ``textured`` and ``workload`` (two stripes in a frame);
+       model round trip over several stripes.

@@ -1,0 +1,364 @@
+Harbinger-ENC specification
+===========================
+
+Harbinger-ENC is a lossless wavelet image encoder for 1,024-pixel-wide
+stripes of 12-bit RGB. It accepts one pixel every two cycles of ``core_clk``
+(1.0 GHz) and produces a tagged, entropy-coded bitstream on a 128-bit
+AXI4-Stream port. It is one flat block, ``harbinger_enc``, in the ASAP7 kit,
+with eleven SRAM macros. Configuration and status use a byte-wide register
+ring on its own clock.
+
+The pixel port, the coded stream and the registers are specified in
+:doc:`interface`. The bitstream is specified in :doc:`bitstream`. This
+document gives the algorithm, the architecture, the clocking and the
+floorplan, and derives the main sizes and margins.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Rate
+     - Storage
+   * - Pixel port and framing
+     - ``pix_if``
+     - one pixel per 2 cycles
+     - flip-flops
+   * - Color transform
+     - ``rct``
+     - same
+     - flip-flops
+   * - Wavelet level 1
+     - ``lift_l1`` (one per component)
+     - one sample per 2 cycles
+     - one 256x128 per component
+   * - Wavelet levels 2 to 5
+     - ``lift_l25`` (one per component, one engine for four levels)
+     - one column step per 2 cycles
+     - one 256x128 per component
+   * - Tree coder
+     - ``tree_coder``
+     - one record per cycle
+     - three 256x32 (maps)
+   * - Reversal buffer
+     - ``rev_buffer``
+     - one write and one read per cycle
+     - two 256x64
+   * - Binarizer
+     - ``binarizer``
+     - one record per cycle
+     - flip-flops
+   * - Coder lanes
+     - ``coder_lane`` (LANES copies)
+     - one modeled bin per cycle each
+     - flip-flops
+   * - Packer
+     - ``packer``
+     - one 128-bit beat per cycle
+     - flip-flops
+   * - Register ring
+     - ``ring_node`` (ring clock), ``regs`` (core clock)
+     - one byte per ring cycle
+     - flip-flops
+
+Frames and stripes
+------------------
+
+A frame is the pixel sequence between two ``pix_eof`` markers. It is cut into
+stripes of ``STRIPE_ROWS`` rows (a multiple of 64, default 64), and each
+stripe is transformed on its own with symmetric extension at its first and
+last rows. The coded stream of a frame is continuous: the last rows of one
+stripe are coded while the first rows of the next arrive, which is what keeps
+the input rate across stripe boundaries. After the last pixel of a frame the
+block emits the pending rows of every level (the frame-end flush), closes the
+stream with a frame trailer and asserts ``cod_tlast``. The next frame is
+accepted once the flush has left the wavelet.
+
+Color transform
+---------------
+
+The reversible color transform of JPEG 2000 is used (Line-based lossless BCWT
+dissertation, section 4.2.1.1), with the luma centred on zero::
+
+   Y  = floor((R + 2G + B) / 4) - 2048      -2048 .. 2047
+   Cb = B - G                               -4095 .. 4095
+   Cr = R - G                               -4095 .. 4095
+
+Wavelet
+-------
+
+Five levels of the reversible 5/3 lifting wavelet (Line-based lossless BCWT
+dissertation, sections 4.2.1.2 and 4.2.2) are applied to each component, vertical step first and horizontal step second at each level. Level
+1 takes the component's 1,024-sample rows, level L takes the LL rows of level
+L-1, of width 1024 / 2^(L-1). A stripe of H rows has H / 2^(L-1) input rows at
+level L, so a 64-row stripe has exactly four at level 5.
+
+Vertical step
+~~~~~~~~~~~~~
+
+The vertical step works on one column at a time, as the column's sample of the
+current row arrives, and keeps two words (A, B) per column. The words hold
+three rows of 5/3 lifting in two rows of storage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input row r
+     - Vertical output
+     - New column state
+   * - 0
+     - pending low-pass sample of the previous stripe, if any
+     - A = x
+   * - 1
+     - pending high-pass sample of the previous stripe, if any
+     - A = w = 2x - A, B = v = 4A + 2
+   * - even, 2 and up
+     - s[n] = floor((v + d') / 4), n = r/2 - 1
+     - A = x, B = d
+   * - odd, 3 and up, not last
+     - d[n] = B, n = (r - 3)/2
+     - A = 2x - A, B = 4A + B + 2
+   * - last (odd)
+     - d[n] = B
+     - A = s_last, B = d_last, marked pending
+
+Here d = floor((w - x + 1) / 2) and d' is 2d in row 2 and d otherwise. The
+last row is finished as it arrives, with d_last = x - A and
+s_last = floor((4A + B + d_last + 2) / 4), because the mirrored row x[N] =
+x[N-2] cannot be formed from the stored words later. The first rows use
+d[-1] = d[0]: row 1 stores 4x[0] + 2 and row 2 adds 2d[0]. The results are
+exactly
+
+.. math::
+
+   d[n] = x[2n+1] - \lfloor (x[2n] + x[2n+2]) / 2 \rfloor, \qquad
+   s[n] = x[2n] + \lfloor (d[n-1] + d[n] + 2) / 4 \rfloor .
+
+Exactly one vertical sample leaves for each input sample, except in rows 0
+and 1 of a frame's first stripe. The low-pass row s[n] leaves while row 2n+2
+arrives and the high-pass row d[n] while row 2n+3 arrives, so every input row
+carries one output row and nothing after the wavelet sees bursts. The pending
+last rows of a stripe leave during rows 0 and 1 of the next stripe, whose
+column step reads the same words at the same time anyway.
+
+Horizontal step
+~~~~~~~~~~~~~~~
+
+The vertical samples y[0..W-1] of one row are lifted as they arrive:
+d[k] = y[2k+1] - floor((y[2k] + y[2k+2]) / 2) with y[W] = y[W-2], and
+s[k] = y[2k] + floor((d[k-1] + d[k] + 2) / 4) with d[-1] = d[0]. Pair k
+completes when y[2k+2] arrives, the last pair when y[W-1] arrives. On a
+low-pass row, s[k] is the LL sample for the next level and d[k] the HL
+coefficient. On a high-pass row, s[k] is LH and d[k] is HH. At level 5 the LL
+sample is itself coded (band LL5).
+
+Event order
+~~~~~~~~~~~
+
+Each completed pair is an event. An LL sample is passed on to the next level at
+once, so one level-1 event can start a cascade of up to four more events
+(levels 2 to 5). The bitstream follows the depth-first order: a level-1 event,
+its cascade, then the next level-1 event. At the frame end, level 1 emits its
+pending rows as two virtual rows, with their cascades, and then levels 2, 3, 4
+and 5 do the same in turn. The order depends only on positions, never on data
+or timing, so stalls anywhere in the block do not change the bitstream.
+
+Tree coding
+-----------
+
+Coding follows the backward coding order of BCWT (Line-based lossless BCWT
+dissertation, sections 3.1.3 and 4.2.4). A coefficient's level q is its bit length, 0 for
+zero. A node's MQD m is the largest q among its descendants. No memory holds a
+row of coefficients, so each 2x2 sibling group is coded as two half-groups as
+its rows leave the wavelet:
+
+* Top half (subband row 2i): m_top is the largest of its two coefficients' q
+  and their own MQD m(c). m_top goes to the map SRAM.
+* Bottom half (row 2i+1): m_bot likewise. The parent's MQD is
+  m_P = max(m_top, m_bot), and the record carries m_P - m_top and m_P - m_bot.
+  m_P is written to the map, where the parent's record reads it as m(c).
+
+The groups of level 5 and of LL5 have no parent. Their bottom record carries
+m_P itself. Every half-group becomes one 64-bit record. The decoder needs
+parents before children, so every component's records are decoded in exactly
+the reverse of their production order. The parent of a group is always
+produced after both of its halves, which the reference model checks.
+
+The reversal buffer is a pair of 256x64 SRAMs. The tree coder fills one while
+the binarizer drains the other. A buffer holds three regions of 85 records,
+one per component, which fill in lockstep because the three components
+produce the same record sequence at the same time. A full region is one
+segment. It is drained from its last record to its first, so each segment is
+reversed on chip, and the decoder reads a component's segments from the end
+of the frame backwards.
+
+Entropy coding
+--------------
+
+The binarizer turns each record into bins in decode order. The first two bins
+of each unary MQD code are context-modeled and the rest pass raw. Each
+coefficient's most significant magnitude bit is modeled, its lower bits and
+its sign pass raw. Records are dealt to the lanes in turn, and each lane keeps
+its own 30 context models (magnitude MSB per level and LL5, and MQD code bins
+per level, kind and position). Every model restarts at each segment, because
+the decoder meets the segments in reverse order.
+
+A lane is a table-driven adaptive binary arithmetic coder with 64 probability
+states (the M-coder of H.264 with tables derived from the same exponential
+state model). Its range and context-state update, with the probability-table
+lookup and a bypass for a bin that reuses the context just written, closes in
+one cycle and is not pipelined. The low register, the carry resolution and the
+bit output follow in later stages.
+
+The packer emits the coded and raw bits in 64-bit words that each carry a
+4-bit tag (lane, raw or trailer) and 60 bits of payload. A segment ends with
+two trailer words, and a frame with a frame trailer.
+
+Sizes and margins
+-----------------
+
+Rates
+~~~~~
+
+At one pixel every two cycles a 1,024-pixel row takes 2,048 cycles. A level-1
+low-pass row gives 256 HL records per component and a high-pass row gives 512
+LH and HH records, so the level-1 peak is 3 x 512 / 2,048 = 0.75 records per
+cycle. Levels 2 to 5 produce records only while level 1 is on a low-pass row,
+at most 1 / 4 + 1 / 8 + 1 / 16 + 1 / 32 of the level-1 rate in that row, so the
+peak of the whole tree stays below 0.75 records per cycle. The tree coder and
+the reversal buffer are rated at one record per cycle. Each record costs one
+write and one read, and the two single-port 256x64 SRAMs give exactly two
+accesses per cycle.
+
+A sibling group has at most 16 modeled bins at levels 2 to 5 (four MSBs, two
+bins for each of four member codes, two for each of two half codes) and 8 at
+level 1, where members have no MQD code. Three quarters of the coefficients
+are at level 1, so a stripe has at most 7.5 modeled bins per pixel, 3.75 per
+cycle. Even four lanes carry that at one bin per cycle each. Six lanes are
+planned for size and margin, and the sustained rate is measured by the
+workload run of the testbench.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Use
+     - Need
+     - Capacity
+   * - 256x128, level 1, per component
+     - two words per column, 1,024 columns, four columns a word
+     - 1,024 x 31 bits
+     - 32,768 bits
+   * - 256x128, levels 2 to 5, per component
+     - two words per column, 960 columns, packed across words
+     - 960 columns, widths in the table below
+     - 32,768 bits
+   * - 256x32, per component
+     - pending top halves and parent MQDs, one nibble each
+     - about 1,500 nibbles
+     - 2,048 nibbles
+   * - 256x64, two
+     - three regions of 85 records
+     - 255 words
+     - 256 words
+
+Coefficients are 16-bit signed. The worst-case L1 gain of the 5/3 analysis over
+five levels is 7.95 (HH5), so a 13-bit chroma sample stays below 32,768 in
+magnitude and q fits a nibble. The reference model searches the extreme input
+patterns for every word of the column state and every coefficient, and the
+RTL uses the widths it confirms.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Uncertainty (hold, setup)
+   * - core
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 10 ps, 30 ps
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to core
+     - 10 ns
+     - 300 ps, 300 ps
+
+The modes are ``func`` and ``shift``. Timing is signed off at SS (0.63 V,
+100 C) and FF with 5% OCV. Each domain has an active-low reset port
+(``core_rst_n``, ``ring_rst_n``) that is synchronized in its own domain by two
+flip-flops and applied synchronously, so no flip-flop has an asynchronous
+reset and every flip-flop can be a scan flip-flop. The reset behaviour of each
+domain alone is given in :doc:`interface`.
+
+The ring domain holds only the ring stage, a command register and a response
+register, because every path in it needs 300 ps of hold margin at FF. The
+registers sit in the core domain. Commands cross by a toggle with held data,
+and responses cross back the same way. Each side's reset crosses to the other
+as a synchronized level.
+
+Clock gates (``clock_gate``, an ICG cell with test enable) gate each
+``lift_l25`` engine, each lane and the packer. The wrapper ORs the
+synchronized reset into the enable, so that a synchronous reset reaches the
+gated flip-flops. Full scan uses 16 chains on ``core_clk`` and one on
+``ring_clk``, stitched by placement. The chain nearest the map SRAMs keeps
+room for four more flip-flops.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle sized so that cells and macros fill 56% of it
+at the floorplan. The macros take 10,885 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 6
+     - 8,427
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 2
+     - 1,405
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 3
+     - 1,053
+
+The north band is as tall as a 256x128. The six 256x128 stand in three facing
+pairs, Y, Cb and Cr from west to east. In each pair the level-1 SRAM is
+mirrored so that its pins face east and the level 2 to 5 SRAM faces west, and
+the component's ``lift_l1`` and ``lift_l25`` sit in the channel between them,
+next to the 128-bit pin edges. In the south band, from west to east:
+``pix_if`` and ``rct`` behind the pixel pins, the three 256x32 against the
+south edge with the tree coder facing them, the two 256x64 facing each other
+across their shared control, then the lanes and the packer against the east
+edge. The ring node and registers sit at the south edge, west of the memories.
+
+Every SRAM input needs about 50 ps of hold at each corner, about five delay
+cells for each of the 1,108 inputs. The channels at the pin edges are sized
+for these 5,500 cells as well as the logic. About 10% of the area of the tree
+coder and the binarizer stays free for a late change.
+
+Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5
+and M6 (also over the macros, crossing their M4 supply pins), and a mesh on M8
+and M9 fed at the block's M9 pins. Static IR drop is held within 2% per rail,
+taking 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32. SLVT cells
+stay at or below 35% of the cells. LVT is the main flavor.
