@@ -40,11 +40,13 @@ The bins of a record, in decode order:
 3. levels 2 to 5, not LL5: TU(m_half - m(c0), m_half), then the same for c1,
 4. member 0 (column 2j) with m_half bits, then member 1.
 
-In revision 1, a member code of step 3 with m_half of 1 or more is a flag bin
-z = (m(c) = 0), modeled with the member code's bin-0 context. If z is 0, the
-flag is followed by TU(m_half - m(c), m_half - 1) with the member contexts as
-usual. A record of a non-root group whose m_P is 0 lies in an all-zero subtree
-that the decoder already knows from the flag, and it has no bins.
+In revision 1, a member code of step 3 with m_half of 1 or more starts with a
+flag bin z = (m(c) = 0). If z is 0, TU(m_half - m(c), m_half - 1) follows. The
+bins 0 and 1 of this sequence are modeled with the member contexts and the
+later bins are raw, so a record keeps at most two modeled bins per member code.
+The tree coder marks a top half with m_top = 0 and a bottom half with m_P = 0
+of a non-root group (word bit 63). Such a record lies in a subtree that the
+decoder already knows to be zero, and it has no bins.
 
 Contexts
 ~~~~~~~~
