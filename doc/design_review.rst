@@ -104,10 +104,10 @@ Findings R12 and later were found by the project during design.
      - A level 2 to 5 group has 16 modeled bins, not 12; the stripe bound is
        7.5 per pixel.
      - moderate
-     - Plan corrected; lane count chosen for size, rate measured. One of the
-       two half codes is always zero-length in its modeled part beyond one
-       bin, so the model finds at most 9 modeled bins per record and 15 per
-       group; the bound of 7.5 per pixel stands.
+     - Plan corrected; lane count chosen for size, rate measured. Because
+       m_P equals m_top or m_bot, one of the two half codes is a single bin,
+       so the model finds at most 9 modeled bins per record and 15 per group.
+       The bound of 7.5 per pixel stands.
      - Testbench run ``workload``; bins per lane in ``python3 model/check.py``.
    * - R12
      - With every stripe coded on its own, the records that depend on a
