@@ -1,0 +1,144 @@
+module ring_node (
+  input ring_clk,
+  input ring_reset,
+  input [7:0] ring_in_data,
+  input ring_in_valid,
+  output [7:0] ring_out_data,
+  output ring_out_valid,
+  input core_in_reset_sync,
+  output command_toggle,
+  output [39:0] command_data,
+  input response_toggle_sync,
+  input [33:0] response_data,
+  output reset_level
+);
+
+  localparam IDLE = 3'd0;
+  localparam RECEIVE = 3'd1;
+  localparam DECIDE = 3'd2;
+  localparam PENDING = 3'd3;
+  localparam SEND = 3'd4;
+
+  localparam STATUS_NOT_READY = 2'd1;
+
+  reg [2:0] state;
+  reg [2:0] receive_count;
+  reg [2:0] send_count;
+  reg [47:0] packet;
+  reg toggle;
+  reg reset_delayed;
+  reg [7:0] out_data;
+  reg out_valid;
+
+  wire [7:0] header = packet[7:0];
+  wire for_this_node = ~header[7] & (header[6:0] == 7'd0);
+  wire core_free = ~core_in_reset_sync & (response_toggle_sync == toggle);
+  wire response_seen = response_toggle_sync == toggle;
+  wire last_byte = receive_count == 3'd5;
+
+  // byte framing
+  // a packet is six consecutive valid bytes. A gap drops a partial packet, so
+  // the framing recovers after a reset that cut a packet.
+  always @(posedge ring_clk) begin
+    if (ring_reset | ~ring_in_valid)
+      receive_count <= 3'd0;
+    else if (last_byte)
+      receive_count <= 3'd0;
+    else
+      receive_count <= receive_count + 3'd1;
+  end
+
+  // packet store, forwarding and response
+  // the packet register has no reset because state tracks its contents
+  always @(posedge ring_clk) begin
+    if (ring_reset) begin
+      state <= IDLE;
+      send_count <= 3'd0;
+      out_data <= 8'h00;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (ring_in_valid & (receive_count == 3'd0)) begin
+            packet <= {ring_in_data, packet[47:8]};
+            state <= RECEIVE;
+          end
+        end
+
+        RECEIVE: begin
+          if (ring_in_valid) begin
+            packet <= {ring_in_data, packet[47:8]};
+            if (last_byte)
+              state <= DECIDE;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        DECIDE: begin
+          if (header[7]) begin
+            state <= SEND;
+          end else if (header[6:0] != 7'd0) begin
+            packet[6:0] <= header[6:0] - 7'd1;
+            state <= SEND;
+          end else if (core_free) begin
+            state <= PENDING;
+          end else begin
+            packet[7:0] <= {6'b100000, STATUS_NOT_READY};
+            state <= SEND;
+          end
+        end
+
+        PENDING: begin
+          if (response_seen) begin
+            packet[7:0] <= {6'b100000, response_data[33:32]};
+            packet[47:16] <= response_data[31:0];
+            state <= SEND;
+          end else if (core_in_reset_sync) begin
+            packet[7:0] <= {6'b100000, STATUS_NOT_READY};
+            state <= SEND;
+          end
+        end
+
+        SEND: begin
+          out_data <= packet[7:0];
+          out_valid <= 1'b1;
+          packet <= {8'h00, packet[47:8]};
+          if (send_count == 3'd5) begin
+            send_count <= 3'd0;
+            state <= IDLE;
+          end else begin
+            send_count <= send_count + 3'd1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // command toggle
+  // the toggle flips a cycle after the last byte, so the command is held a
+  // full ring cycle before the core can see it. Reset clears the toggle only
+  // from its second cycle on, while reset_level is high at the core, so the
+  // core follows the change without acting on it.
+  always @(posedge ring_clk) begin
+    reset_delayed <= ring_reset;
+    if (ring_reset) begin
+      if (reset_delayed)
+        toggle <= 1'b0;
+    end else if ((state == DECIDE) & for_this_node & core_free) begin
+      toggle <= ~toggle;
+    end
+  end
+
+  assign command_toggle = toggle;
+  assign command_data = {packet[15:8], packet[47:16]};
+  assign reset_level = reset_delayed;
+  assign ring_out_data = out_data;
+  assign ring_out_valid = out_valid;
+
+endmodule
