@@ -1,0 +1,1119 @@
+`timescale 1ns/1ps
+
+module harbinger_enc_tb;
+
+  localparam int PIXEL_DEPTH = 262144;
+  localparam int WORD_DEPTH = 262144;
+  localparam int SEGMENT_DEPTH = 4096;
+  localparam int RING_TIMEOUT = 400;
+  localparam int LANES = 6;
+
+  localparam logic [6:0] ADDRESS_ID = 7'h00;
+  localparam logic [6:0] ADDRESS_CONFIG = 7'h01;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+  localparam logic [6:0] ADDRESS_FRAMES = 7'h03;
+  localparam logic [6:0] ADDRESS_INFO = 7'h04;
+  localparam logic [31:0] ID_VALUE = 32'h48454E43;
+
+  localparam logic [3:0] TAG_RAW = 4'h8;
+  localparam logic [3:0] TAG_TRAILER_B = 4'hD;
+  localparam logic [3:0] TAG_TRAILER_A = 4'hE;
+  localparam logic [3:0] TAG_FRAME = 4'hF;
+
+  // clocks
+  real core_period = 1.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // ring_clk runs at 10.034 ns from an odd offset, so its edges slide across every core_clk phase
+  initial begin
+    #3.71;
+    forever #5.017 ring_clk = ~ring_clk;
+  end
+
+  // design
+  logic core_rst_n = 1'b0;
+  logic [35:0] pix_data = '0;
+  logic pix_eol = 1'b0;
+  logic pix_eof = 1'b0;
+  logic pix_valid = 1'b0;
+  wire pix_ready;
+  wire [127:0] cod_tdata;
+  wire [15:0] cod_tkeep;
+  wire cod_tlast;
+  wire cod_tvalid;
+  logic cod_tready = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data = 8'h00;
+  logic ring_in_valid = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  wire ring_scan_out;
+  wire [15:0] scan_out;
+
+  harbinger_enc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pix_data(pix_data),
+    .pix_eol(pix_eol),
+    .pix_eof(pix_eof),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .cod_tdata(cod_tdata),
+    .cod_tkeep(cod_tkeep),
+    .cod_tlast(cod_tlast),
+    .cod_tvalid(cod_tvalid),
+    .cod_tready(cod_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_scan_in(1'b0),
+    .ring_scan_out(ring_scan_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // failure
+  bit failed = 1'b0;
+
+  function automatic void fail(input string message);
+    if (!failed)
+      $display("BENCH FAIL %s", message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // random source
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic int unsigned random_percent();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state % 100;
+  endfunction
+
+  // controls, written by the test sequence at falling edges only
+  bit core_reset_request = 1'b1;
+  bit ring_reset_request = 1'b1;
+  bit pixel_feed = 1'b0;
+  bit pixel_abort = 1'b0;
+  int pixel_gap_percent = 0;
+  int ready_mode = 0;
+  int ready_stall_percent = 0;
+  bit tvalid_must_be_low = 1'b0;
+  longint watchdog_cycles = 64'd2000000;
+
+  // case data
+  string case_dir = "tests/cases";
+  string case_name = "";
+  logic [39:0] pixel_memory [0:PIXEL_DEPTH-1];
+  logic [63:0] expect_memory [0:WORD_DEPTH-1];
+  int pixel_total = 0;
+  int expect_total = 0;
+  int case_frames = 0;
+  int case_stripe_rows = 0;
+  int case_lanes = 0;
+  int case_revision = 0;
+
+  // pixel port and cod_tready
+  longint cycle = 0;
+  int pixel_accepted = 0;
+  longint first_pixel_cycle = -1;
+  longint last_pixel_cycle = -1;
+  realtime core_reset_change_time = 0.0;
+
+  always @(posedge core_clk) begin
+    bit taken;
+
+    cycle = cycle + 1;
+
+    if (core_rst_n == core_reset_request)
+      core_reset_change_time = $realtime;
+    core_rst_n <= !core_reset_request;
+
+    taken = pix_valid && pix_ready;
+    if (taken) begin
+      if (first_pixel_cycle < 0)
+        first_pixel_cycle = cycle;
+      last_pixel_cycle = cycle;
+      pixel_accepted = pixel_accepted + 1;
+    end
+
+    if (pixel_abort) begin
+      pix_valid <= 1'b0;
+    end else if (!pix_valid || taken) begin
+      if (pixel_feed && pixel_accepted < pixel_total && random_percent() >= pixel_gap_percent) begin
+        pix_eof <= pixel_memory[pixel_accepted][37];
+        pix_eol <= pixel_memory[pixel_accepted][36];
+        pix_data <= pixel_memory[pixel_accepted][35:0];
+        pix_valid <= 1'b1;
+      end else begin
+        pix_valid <= 1'b0;
+      end
+    end
+
+    case (ready_mode)
+      0: cod_tready <= 1'b1;
+      1: cod_tready <= 1'b0;
+      default: cod_tready <= random_percent() >= ready_stall_percent;
+    endcase
+  end
+
+  // output checker state
+  bit output_discard = 1'b0;
+  int expect_next = 0;
+  int frames_seen = 0;
+  int frames_total = 0;
+  int segments_seen = 0;
+  int segment_in_frame = 0;
+  int words_in_frame = 0;
+  int words_seen = 0;
+  logic [1:0] status_errors_expected = 2'b00;
+  logic [63:0] got_chunks [0:15][0:SEGMENT_DEPTH-1];
+  int got_count [0:15];
+  logic [63:0] expected_chunks [0:15][0:SEGMENT_DEPTH-1];
+  int expected_count [0:15];
+  logic [63:0] got_trailer_a = '0;
+  bit got_have_a = 1'b0;
+
+  function automatic string segment_label();
+    return $sformatf("%s frame %0d segment %0d (stream segment %0d)", case_name, frames_seen, segment_in_frame, segments_seen);
+  endfunction
+
+  function automatic string tag_name(input int tag);
+    if (tag == TAG_TRAILER_A)
+      return "trailer A";
+    if (tag == TAG_TRAILER_B)
+      return "trailer B";
+    if (tag == TAG_RAW)
+      return "raw tag 8";
+    return $sformatf("lane tag %0d", tag);
+  endfunction
+
+  function automatic void clear_segment();
+    for (int tag = 0; tag < 16; tag++)
+      got_count[tag] = 0;
+    got_have_a = 1'b0;
+  endfunction
+
+  function automatic void close_segment(input logic [63:0] trailer_b);
+    int index;
+    int mismatches;
+    string label;
+
+    label = segment_label();
+    for (int tag = 0; tag < 16; tag++)
+      expected_count[tag] = 0;
+    index = expect_next;
+    while (index < expect_total && expect_memory[index][63:60] <= TAG_RAW) begin
+      expected_chunks[expect_memory[index][63:60]][expected_count[expect_memory[index][63:60]]] = expect_memory[index];
+      expected_count[expect_memory[index][63:60]]++;
+      index++;
+    end
+    if (index >= expect_total) begin
+      fail($sformatf("%s: a segment arrived after the end of the expected stream", label));
+      return;
+    end
+    if (index + 1 >= expect_total || expect_memory[index][63:60] != TAG_TRAILER_A || expect_memory[index + 1][63:60] != TAG_TRAILER_B) begin
+      fail($sformatf("%s: expected %h (word %0d), got a segment closed by %h", label, expect_memory[index], index, trailer_b));
+      return;
+    end
+
+    // chunks per tag, in stream order
+    mismatches = 0;
+    for (int tag = 0; tag < 16; tag++) begin
+      int count;
+      count = got_count[tag] > expected_count[tag] ? got_count[tag] : expected_count[tag];
+      for (int position = 0; position < count; position++) begin
+        if (position >= got_count[tag]) begin
+          $display("BENCH FAIL %s: %s index %0d expected %h got none (%0d chunks expected, %0d got)", label, tag_name(tag), position, expected_chunks[tag][position], expected_count[tag], got_count[tag]);
+          mismatches++;
+          break;
+        end
+        if (position >= expected_count[tag]) begin
+          $display("BENCH FAIL %s: %s index %0d expected none got %h (%0d chunks expected, %0d got)", label, tag_name(tag), position, got_chunks[tag][position], expected_count[tag], got_count[tag]);
+          mismatches++;
+          break;
+        end
+        if (got_chunks[tag][position] != expected_chunks[tag][position]) begin
+          $display("BENCH FAIL %s: %s index %0d expected %h got %h", label, tag_name(tag), position, expected_chunks[tag][position], got_chunks[tag][position]);
+          mismatches++;
+          break;
+        end
+      end
+    end
+
+    // trailers
+    if (got_trailer_a != expect_memory[index]) begin
+      $display("BENCH FAIL %s: trailer A index 0 expected %h got %h", label, expect_memory[index], got_trailer_a);
+      mismatches++;
+    end
+    if (trailer_b != expect_memory[index + 1]) begin
+      $display("BENCH FAIL %s: trailer B index 0 expected %h got %h", label, expect_memory[index + 1], trailer_b);
+      mismatches++;
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%s: %0d mismatching streams", label, mismatches));
+      return;
+    end
+
+    expect_next = index + 2;
+    segments_seen++;
+    segment_in_frame++;
+    clear_segment();
+  endfunction
+
+  function automatic void close_frame(input logic [63:0] word);
+    string label;
+
+    label = segment_label();
+    if (got_have_a) begin
+      fail($sformatf("%s: frame trailer %h after trailer A without trailer B", label, word));
+      return;
+    end
+    for (int tag = 0; tag < 16; tag++) begin
+      if (got_count[tag] != 0) begin
+        fail($sformatf("%s: frame trailer %h after %0d chunks of %s without segment trailers", label, word, got_count[tag], tag_name(tag)));
+        return;
+      end
+    end
+    if (expect_next >= expect_total) begin
+      fail($sformatf("%s: frame trailer %h after the end of the expected stream", label, word));
+      return;
+    end
+    if (expect_memory[expect_next] != word) begin
+      fail($sformatf("%s: frame trailer index 0 expected %h got %h", label, expect_memory[expect_next], word));
+      return;
+    end
+
+    status_errors_expected = status_errors_expected | {word[30], word[31]};
+    $display("frame %0d of %s: %0d segments, %0d words, %0d rows, matched", frames_seen, case_name, segment_in_frame, words_in_frame + 1, word[59:40]);
+    expect_next++;
+    frames_seen++;
+    frames_total++;
+    segment_in_frame = 0;
+    words_in_frame = 0;
+    words_seen++;
+  endfunction
+
+  function automatic void take_word(input logic [63:0] word);
+    logic [3:0] tag;
+
+    tag = word[63:60];
+    if (tag == TAG_FRAME) begin
+      close_frame(word);
+      return;
+    end
+    words_in_frame++;
+    words_seen++;
+    if (tag == TAG_TRAILER_B) begin
+      if (!got_have_a) begin
+        fail($sformatf("%s: trailer B %h without trailer A", segment_label(), word));
+        return;
+      end
+      close_segment(word);
+    end else if (tag == TAG_TRAILER_A) begin
+      if (got_have_a) begin
+        fail($sformatf("%s: second trailer A %h", segment_label(), word));
+        return;
+      end
+      got_trailer_a = word;
+      got_have_a = 1'b1;
+    end else if (tag <= TAG_RAW) begin
+      if (got_have_a) begin
+        fail($sformatf("%s: %s chunk %h between trailer A and trailer B", segment_label(), tag_name(tag), word));
+        return;
+      end
+      if (got_count[tag] >= SEGMENT_DEPTH) begin
+        fail($sformatf("%s: more than %0d chunks of %s", segment_label(), SEGMENT_DEPTH, tag_name(tag)));
+        return;
+      end
+      got_chunks[tag][got_count[tag]] = word;
+      got_count[tag]++;
+    end else begin
+      fail($sformatf("%s: word %h with unknown tag %0d", segment_label(), word, tag));
+    end
+  endfunction
+
+  // coded stream monitor
+  int core_low_cycles = 0;
+  bit held_valid = 1'b0;
+  bit held_ready = 1'b0;
+  logic [127:0] held_data = '0;
+  logic [15:0] held_keep = '0;
+  bit held_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!failed) begin
+      if (!core_rst_n)
+        core_low_cycles = core_low_cycles + 1;
+      else
+        core_low_cycles = 0;
+
+      if (cycle > watchdog_cycles)
+        fail($sformatf("watchdog: %0d core cycles, %s pixel %0d of %0d, word %0d of %0d", cycle, case_name, pixel_accepted, pixel_total, expect_next, expect_total));
+
+      // reset and idle levels
+      if (core_low_cycles >= 4 && pix_ready)
+        fail("pix_ready high while the core is in reset");
+      if (core_low_cycles >= 4 && cod_tvalid)
+        fail("cod_tvalid high while the core is in reset");
+      if (tvalid_must_be_low && cod_tvalid)
+        fail("cod_tvalid high after a core reset with no pixel given");
+
+      // stream stability
+      if (core_low_cycles == 0 && held_valid && !held_ready) begin
+        if (!cod_tvalid)
+          fail("cod_tvalid fell before the beat was taken");
+        else if (cod_tdata != held_data || cod_tkeep != held_keep || cod_tlast != held_last)
+          fail($sformatf("beat changed while cod_tready was low: %h %h %b became %h %h %b", held_data, held_keep, held_last, cod_tdata, cod_tkeep, cod_tlast));
+      end
+      held_valid = cod_tvalid;
+      held_ready = cod_tready;
+      held_data = cod_tdata;
+      held_keep = cod_tkeep;
+      held_last = cod_tlast;
+
+      // beats
+      if (cod_tvalid && cod_tready && !output_discard) begin
+        if (cod_tkeep != 16'hFFFF && cod_tkeep != 16'h00FF)
+          fail($sformatf("%s: cod_tkeep %h", segment_label(), cod_tkeep));
+        else if (cod_tkeep == 16'h00FF && !cod_tlast)
+          fail($sformatf("%s: one-word beat %h without cod_tlast", segment_label(), cod_tdata[63:0]));
+        else if (cod_tkeep == 16'hFFFF && cod_tdata[63:60] == TAG_FRAME)
+          fail($sformatf("%s: frame trailer %h in the low word of a two-word beat", segment_label(), cod_tdata[63:0]));
+        else if (cod_tlast != ((cod_tkeep == 16'h00FF ? cod_tdata[63:60] : cod_tdata[127:124]) == TAG_FRAME))
+          fail($sformatf("%s: cod_tlast %b on beat %h", segment_label(), cod_tlast, cod_tdata));
+        else begin
+          take_word(cod_tdata[63:0]);
+          if (cod_tkeep == 16'hFFFF && !failed)
+            take_word(cod_tdata[127:64]);
+        end
+      end
+    end
+  end
+
+  // ring master, bytes out
+  logic [47:0] ring_tx_packet = '0;
+  bit ring_tx_start = 1'b0;
+  bit ring_tx_wait_core = 1'b0;
+  int ring_tx_index = 6;
+  int ring_high_cycles = 0;
+
+  // the two-flop synchronizer holds the node in reset for two more edges, so no byte is sent before then
+  always @(posedge ring_clk) begin
+    ring_rst_n <= !ring_reset_request;
+    if (ring_rst_n)
+      ring_high_cycles = ring_high_cycles + 1;
+    else
+      ring_high_cycles = 0;
+
+    if (ring_reset_request) begin
+      ring_tx_index = 6;
+      ring_tx_start = 1'b0;
+    end else if (ring_tx_start && ring_tx_index == 6 && ring_high_cycles >= 2 && (!ring_tx_wait_core || core_rst_n)) begin
+      ring_tx_index = 0;
+      ring_tx_start = 1'b0;
+    end
+
+    if (ring_tx_index < 6) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_tx_packet[8 * ring_tx_index +: 8];
+      ring_tx_index = ring_tx_index + 1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 8'h00;
+    end
+  end
+
+  // ring master, bytes in
+  logic [47:0] ring_rx_packet = '0;
+  logic [47:0] ring_rx_last = '0;
+  int ring_rx_count = 0;
+  int ring_rx_packets = 0;
+  bit ring_expecting = 1'b0;
+  int ring_low_cycles = 0;
+
+  always @(posedge ring_clk) begin
+    if (!failed) begin
+      if (!ring_rst_n) begin
+        ring_low_cycles = ring_low_cycles + 1;
+        ring_rx_count = 0;
+        if (ring_low_cycles >= 4 && ring_out_valid)
+          fail("ring_out_valid high while the ring is in reset");
+      end else begin
+        ring_low_cycles = 0;
+        if (ring_out_valid) begin
+          if (!ring_expecting)
+            fail($sformatf("ring_out byte %h with no packet outstanding", ring_out_data));
+          ring_rx_packet[8 * ring_rx_count +: 8] = ring_out_data;
+          ring_rx_count = ring_rx_count + 1;
+          if (ring_rx_count == 6) begin
+            ring_rx_last = ring_rx_packet;
+            ring_rx_packets = ring_rx_packets + 1;
+            ring_rx_count = 0;
+            ring_expecting = 1'b0;
+          end
+        end else if (ring_rx_count != 0) begin
+          fail($sformatf("ring packet broken after %0d bytes", ring_rx_count));
+        end
+      end
+    end
+  end
+
+  // ring access
+  bit ring_lock = 1'b0;
+  bit ring_traffic_on = 1'b0;
+  bit ring_traffic_idle = 1'b1;
+  int ring_not_ready_seen = 0;
+
+  task automatic ring_acquire();
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic ring_send(input logic [47:0] packet, input bit wait_core);
+    @(negedge ring_clk);
+    ring_tx_packet = packet;
+    ring_tx_wait_core = wait_core;
+    ring_tx_start = 1'b1;
+    ring_expecting = 1'b1;
+  endtask
+
+  task automatic ring_sent();
+    while (ring_tx_start || ring_tx_index < 6)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_receive(input int packets_before, input logic [47:0] packet, output logic [47:0] reply);
+    int waited;
+
+    waited = 0;
+    while (ring_rx_packets == packets_before) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > RING_TIMEOUT) begin
+        fail($sformatf("no ring reply to packet %h", packet));
+        return;
+      end
+    end
+    reply = ring_rx_last;
+  endtask
+
+  task automatic ring_exchange(input logic [47:0] packet, output logic [47:0] reply);
+    int packets_before;
+
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(packet, 1'b0);
+    ring_receive(packets_before, packet, reply);
+    ring_lock = 1'b0;
+  endtask
+
+  function automatic logic [47:0] command(input int hop, input bit write, input logic [6:0] address, input logic [31:0] data);
+    return {data, write, address, 1'b0, 7'(hop)};
+  endfunction
+
+  function automatic string packet_text(input logic [47:0] packet);
+    return $sformatf("header %h byte1 %h data %h", packet[7:0], packet[15:8], packet[47:16]);
+  endfunction
+
+  // register access through the ring, header 0x80 | status
+  task automatic register_access(input bit write, input logic [6:0] address, input logic [31:0] data, input logic [7:0] header, output logic [31:0] value);
+    logic [47:0] request;
+    logic [47:0] reply;
+
+    request = command(0, write, address, data);
+    ring_exchange(request, reply);
+    value = reply[47:16];
+    if (failed)
+      return;
+    if (reply[7:0] != header || reply[15:8] != request[15:8])
+      fail($sformatf("%s of register %h: expected header %h byte1 %h, got %s", write ? "write" : "read", address, header, request[15:8], packet_text(reply)));
+    else if (header == 8'h80 && write && value != data)
+      fail($sformatf("write of register %h: reply data %h, written %h", address, value, data));
+  endtask
+
+  task automatic register_expect(input logic [6:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+
+    register_access(1'b0, address, 32'h0, 8'h80, value);
+    if (!failed && (value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  task automatic register_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] value;
+
+    register_access(1'b1, address, data, 8'h80, value);
+  endtask
+
+  task automatic ring_forward(input logic [47:0] packet, input logic [47:0] expected);
+    logic [47:0] reply;
+
+    ring_exchange(packet, reply);
+    if (!failed && reply != expected)
+      fail($sformatf("packet %s should come back as %s, got %s", packet_text(packet), packet_text(expected), packet_text(reply)));
+  endtask
+
+  // an ID read is answered done or not ready; which one depends on the core reset level seen across the crossing
+  task automatic ring_probe();
+    logic [47:0] request;
+    logic [47:0] reply;
+    realtime start_time;
+    bit level_at_start;
+    int packets_before;
+
+    request = command(0, 1'b0, ADDRESS_ID, 32'h0);
+    ring_acquire();
+    start_time = $realtime;
+    level_at_start = core_rst_n;
+    packets_before = ring_rx_packets;
+    ring_send(request, 1'b0);
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    if (failed)
+      return;
+
+    if (reply[15:8] != request[15:8] || (reply[7:0] != 8'h80 && reply[7:0] != 8'h81)) begin
+      fail($sformatf("ID read during traffic: %s", packet_text(reply)));
+    end else if (reply[7:0] == 8'h80 && reply[47:16] != ID_VALUE) begin
+      fail($sformatf("ID read during traffic returns %h", reply[47:16]));
+    end else if (core_reset_change_time < start_time - 60.0 && core_rst_n == level_at_start) begin
+      if (!core_rst_n && reply[7:0] != 8'h81)
+        fail($sformatf("ID read while the core is in reset answered %s", packet_text(reply)));
+      if (core_rst_n && reply[7:0] != 8'h80 && core_reset_change_time < start_time - 100.0)
+        fail($sformatf("ID read with the core running answered %s", packet_text(reply)));
+    end
+    if (reply[7:0] == 8'h81)
+      ring_not_ready_seen++;
+  endtask
+
+  task automatic ring_traffic();
+    int count;
+
+    count = 0;
+    ring_traffic_idle = 1'b0;
+    while (ring_traffic_on && !failed) begin
+      if (count % 3 == 2)
+        ring_forward(command(1, 1'b1, ADDRESS_CONFIG, 32'h0000_0C00 + count), command(0, 1'b1, ADDRESS_CONFIG, 32'h0000_0C00 + count));
+      else
+        ring_probe();
+      count++;
+      repeat (2) @(negedge ring_clk);
+    end
+    ring_traffic_idle = 1'b1;
+  endtask
+
+  task automatic ring_traffic_start();
+    ring_traffic_on = 1'b1;
+    ring_traffic_idle = 1'b0;
+    fork
+      ring_traffic();
+    join_none
+  endtask
+
+  task automatic ring_traffic_stop();
+    ring_traffic_on = 1'b0;
+    while (!ring_traffic_idle)
+      @(negedge ring_clk);
+  endtask
+
+  // cases
+  task automatic read_config(input string name);
+    int file;
+    int code;
+    int value;
+    string line;
+    string key;
+
+    case_frames = -1;
+    case_stripe_rows = -1;
+    case_lanes = -1;
+    case_revision = -1;
+    pixel_total = -1;
+    expect_total = -1;
+    file = $fopen({case_dir, "/", name, ".cfg"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s/%s.cfg", case_dir, name));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      code = $sscanf(line, "%s %d", key, value);
+      if (code == 2) begin
+        case (key)
+          "stripe_rows": case_stripe_rows = value;
+          "lanes": case_lanes = value;
+          "revision": case_revision = value;
+          "frames": case_frames = value;
+          "pixels": pixel_total = value;
+          "words": expect_total = value;
+          default: ;
+        endcase
+      end
+    end
+    $fclose(file);
+    if (case_frames < 1 || case_stripe_rows < 1 || case_lanes < 0 || case_revision < 0 || pixel_total < 1 || expect_total < 1)
+      fail($sformatf("%s/%s.cfg lacks a count", case_dir, name));
+    else if (pixel_total > PIXEL_DEPTH || expect_total > WORD_DEPTH)
+      fail($sformatf("%s holds %0d pixels and %0d words, more than the bench stores", name, pixel_total, expect_total));
+    else if (case_lanes != LANES)
+      fail($sformatf("%s was made for %0d lanes", name, case_lanes));
+  endtask
+
+  // loads a case with the pixel port and the checker idle
+  task automatic load_case(input string name, input bit start_feed);
+    int pixels;
+
+    read_config(name);
+    if (failed)
+      return;
+    pixels = pixel_total;
+    pixel_total = 0;
+    for (int index = 0; index < pixels; index++)
+      pixel_memory[index] = 40'hFF_FFFF_FFFF;
+    for (int index = 0; index < expect_total; index++)
+      expect_memory[index] = {TAG_RAW, 60'h0};
+    $readmemh({case_dir, "/", name, ".pix"}, pixel_memory, 0, pixels - 1);
+    $readmemh({case_dir, "/", name, ".exp"}, expect_memory, 0, expect_total - 1);
+    if (pixel_memory[pixels - 1][39:38] != 2'b00 || !pixel_memory[pixels - 1][37])
+      fail($sformatf("%s.pix is shorter than %0d pixels or does not end with pix_eof", name, pixels));
+    if (expect_memory[expect_total - 1][63:60] != TAG_FRAME)
+      fail($sformatf("%s.exp is shorter than %0d words or does not end with a frame trailer", name, expect_total));
+
+    @(negedge core_clk);
+    case_name = name;
+    pixel_accepted = 0;
+    pixel_total = pixels;
+    expect_next = 0;
+    frames_seen = 0;
+    segment_in_frame = 0;
+    words_in_frame = 0;
+    status_errors_expected = 2'b00;
+    clear_segment();
+    output_discard = 1'b0;
+    pixel_abort = 1'b0;
+    pixel_feed = start_feed;
+    $display("case %s: %0d pixels, %0d frames, %0d words, stripe rows %0d", name, pixels, case_frames, expect_total, case_stripe_rows);
+  endtask
+
+  task automatic wait_case();
+    longint limit;
+
+    limit = cycle + 8 * longint'(pixel_total) + 200000;
+    while (!failed && (pixel_accepted < pixel_total || expect_next < expect_total || frames_seen < case_frames)) begin
+      @(negedge core_clk);
+      if (cycle > limit)
+        fail($sformatf("watchdog: %s stalled at pixel %0d of %0d, word %0d of %0d", case_name, pixel_accepted, pixel_total, expect_next, expect_total));
+    end
+    pixel_feed = 1'b0;
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name, 1'b1);
+    wait_case();
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_pixels(input int count);
+    while (!failed && pixel_accepted < count)
+      @(negedge core_clk);
+  endtask
+
+  // core reset, with the interrupted frame dropped
+  task automatic core_reset_begin();
+    @(negedge core_clk);
+    core_reset_request = 1'b1;
+    output_discard = 1'b1;
+    pixel_abort = 1'b1;
+    pixel_feed = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge core_clk);
+    core_reset_request = 1'b0;
+  endtask
+
+  task automatic start_up();
+    wait_ring(10);
+    @(negedge ring_clk);
+    ring_reset_request = 1'b0;
+    @(negedge core_clk);
+    core_reset_request = 1'b0;
+    wait_core(100);
+  endtask
+
+  task automatic check_frames_register();
+    register_expect(ADDRESS_FRAMES, frames_total, 32'hFFFF_FFFF);
+  endtask
+
+  // runs
+  task automatic test_backpressure();
+    ready_stall_percent = 35;
+    ready_mode = 2;
+    pixel_gap_percent = 10;
+    load_case("frames2", 1'b1);
+    fork
+      begin
+        while (!failed && expect_next < expect_total) begin
+          for (int count = 0; count < 20000 && expect_next < expect_total; count++)
+            @(negedge core_clk);
+          ready_mode = 1;
+          wait_core(2000 + random_percent() * 20);
+          ready_mode = 2;
+        end
+      end
+      wait_case();
+    join
+    ready_mode = 0;
+    pixel_gap_percent = 0;
+    check_frames_register();
+  endtask
+
+  task automatic test_framing();
+    run_case("short_line");
+    if (status_errors_expected != 2'b01)
+      fail($sformatf("short_line case gives error flags %b, a line error alone was expected", status_errors_expected));
+    register_expect(ADDRESS_STATUS, {23'h0, 1'b0, 5'h0, 1'b0, status_errors_expected}, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0007);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    run_case("short_frame");
+    if (!status_errors_expected[1])
+      fail("short_frame case gives no frame error");
+    register_expect(ADDRESS_STATUS, {23'h0, 1'b0, 5'h0, 1'b0, status_errors_expected}, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0003);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // refused heights
+    register_write(ADDRESS_CONFIG, 32'd96);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0000_0004, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0004);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd0);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0000_0004, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0004);
+    check_frames_register();
+  endtask
+
+  task automatic test_core_reset();
+    logic [47:0] request;
+    logic [47:0] reply;
+    logic [31:0] value;
+    int packets_before;
+    bit first_write_done;
+
+    ring_traffic_start();
+    load_case("smoke", 1'b1);
+    wait_pixels(pixel_total / 3);
+    ring_traffic_stop();
+    if (words_seen == 0)
+      fail("no coded word before the core reset");
+
+    // a completed write, then a read still pending as the core enters reset
+    register_write(ADDRESS_CONFIG, 32'd128);
+    request = command(0, 1'b0, ADDRESS_STATUS, 32'h0);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(request, 1'b0);
+    ring_sent();
+    core_reset_begin();
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    if (!failed && (reply[15:8] != request[15:8] || (reply[7:0] != 8'h80 && reply[7:0] != 8'h81)))
+      fail($sformatf("read pending at the core reset answered %s", packet_text(reply)));
+    $display("core reset asserted at pixel %0d of %0d, pending read answered %h", pixel_accepted, pixel_total, reply[7:0]);
+
+    // ring keeps working while the core is in reset
+    ring_traffic_start();
+    wait_core(600);
+    ring_traffic_stop();
+    register_access(1'b0, ADDRESS_ID, 32'h0, 8'h81, value);
+    register_access(1'b1, ADDRESS_CONFIG, 32'd192, 8'h81, value);
+    ring_forward(command(1, 1'b0, ADDRESS_ID, 32'h0), command(0, 1'b0, ADDRESS_ID, 32'h0));
+    ring_forward({32'h1234_5678, 8'h01, 8'h81}, {32'h1234_5678, 8'h01, 8'h81});
+    if (ring_not_ready_seen == 0)
+      fail("no ring command was answered not ready during the core reset");
+
+    // pixel and ring access in the first cycle after the reset
+    load_case("smoke", 1'b0);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    request = command(0, 1'b1, ADDRESS_CONFIG, 32'd256);
+    @(negedge ring_clk);
+    ring_tx_packet = request;
+    ring_tx_wait_core = 1'b1;
+    ring_tx_start = 1'b1;
+    ring_expecting = 1'b1;
+    @(negedge core_clk);
+    core_reset_request = 1'b0;
+    pixel_feed = 1'b1;
+    ring_receive(packets_before, request, reply);
+    ring_tx_wait_core = 1'b0;
+    ring_lock = 1'b0;
+    first_write_done = reply[7:0] == 8'h80;
+    if (!failed && (reply[15:8] != request[15:8] || (reply[7:0] != 8'h80 && reply[7:0] != 8'h81)))
+      fail($sformatf("write in the first cycle after the core reset answered %s", packet_text(reply)));
+    $display("write in the first cycle after the core reset answered %h", reply[7:0]);
+    register_expect(ADDRESS_CONFIG, first_write_done ? 32'd256 : 32'd64, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd64);
+    frames_total = 0;
+    ring_traffic_start();
+    wait_case();
+    ring_traffic_stop();
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    check_frames_register();
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_reset_request = 1'b1;
+    wait_ring(8);
+    ring_expecting = 1'b0;
+    ring_lock = 1'b0;
+  endtask
+
+  task automatic test_ring_reset();
+    logic [47:0] request;
+    logic [47:0] reply;
+    int packets_before;
+
+    register_write(ADDRESS_CONFIG, 32'd64);
+    load_case("smoke", 1'b1);
+    wait_pixels(pixel_total / 4);
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+    // reset while a write comes in, then a read in the first cycle after
+    ring_acquire();
+    ring_send(command(0, 1'b1, ADDRESS_CONFIG, 32'd128), 1'b0);
+    while (ring_tx_start || ring_tx_index < 3)
+      @(negedge ring_clk);
+    ring_reset_pulse();
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    request = command(0, 1'b0, ADDRESS_CONFIG, 32'h0);
+    @(negedge ring_clk);
+    ring_reset_request = 1'b0;
+    ring_tx_packet = request;
+    ring_tx_start = 1'b1;
+    ring_expecting = 1'b1;
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    if (!failed && reply != {32'd64, request[15:8], 8'h80})
+      fail($sformatf("CONFIG read in the first cycle after the ring reset answered %s", packet_text(reply)));
+    $display("ring reset during a command at pixel %0d of %0d, next read answered %s", pixel_accepted, pixel_total, packet_text(reply));
+
+    // reset while the reply goes out
+    wait_pixels(pixel_total / 2);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(command(0, 1'b0, ADDRESS_INFO, 32'h0), 1'b0);
+    while (!failed && ring_rx_count < 1)
+      @(negedge ring_clk);
+    ring_reset_pulse();
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    request = command(1, 1'b0, ADDRESS_ID, 32'h0);
+    @(negedge ring_clk);
+    ring_reset_request = 1'b0;
+    ring_tx_packet = request;
+    ring_tx_start = 1'b1;
+    ring_expecting = 1'b1;
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    if (!failed && reply != command(0, 1'b0, ADDRESS_ID, 32'h0))
+      fail($sformatf("forward in the first cycle after the ring reset came back as %s", packet_text(reply)));
+    $display("ring reset during a reply at pixel %0d of %0d", pixel_accepted, pixel_total);
+
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    ring_traffic_start();
+    wait_case();
+    ring_traffic_stop();
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    check_frames_register();
+  endtask
+
+  task automatic test_tready_reset();
+    load_case("smoke", 1'b1);
+    while (!failed && words_seen < 40)
+      @(negedge core_clk);
+    ready_mode = 1;
+    while (!failed && !cod_tvalid)
+      @(negedge core_clk);
+    wait_core(2000);
+    if (!cod_tvalid)
+      fail("cod_tvalid fell while cod_tready was held low");
+    $display("core reset with cod_tready low at pixel %0d of %0d", pixel_accepted, pixel_total);
+
+    core_reset_begin();
+    wait_core(100);
+    core_reset_end();
+    tvalid_must_be_low = 1'b1;
+    wait_core(300);
+    tvalid_must_be_low = 1'b0;
+
+    frames_total = 0;
+    load_case("smoke", 1'b1);
+    wait_core(500);
+    ready_mode = 0;
+    wait_case();
+    check_frames_register();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+
+    read_config("tall");
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_FRAMES, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_INFO, {24'h0, 4'(case_revision), 4'(LANES)}, 32'hFFFF_FFFF);
+
+    // read-only registers keep their values
+    register_write(ADDRESS_ID, 32'h0123_4567);
+    register_write(ADDRESS_FRAMES, 32'h0000_00A5);
+    register_write(ADDRESS_INFO, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_FRAMES, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_INFO, {24'h0, 4'(case_revision), 4'(LANES)}, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // heights
+    register_write(ADDRESS_CONFIG, 32'd192);
+    register_expect(ADDRESS_CONFIG, 32'd192, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd64);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd4032);
+    register_expect(ADDRESS_CONFIG, 32'd4032, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd100);
+    register_expect(ADDRESS_CONFIG, 32'd4032, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0000_0004, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0003);
+    register_expect(ADDRESS_STATUS, 32'h0000_0004, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0004);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // unknown addresses
+    register_access(1'b0, 7'h05, 32'h0, 8'h82, value);
+    register_access(1'b1, 7'h05, 32'h5555_AAAA, 8'h82, value);
+    register_access(1'b0, 7'h40, 32'h0, 8'h82, value);
+    register_access(1'b1, 7'h7F, 32'h0000_0040, 8'h82, value);
+    register_expect(ADDRESS_CONFIG, 32'd4032, 32'hFFFF_FFFF);
+
+    // hop counts and responses pass through
+    ring_forward(command(1, 1'b1, ADDRESS_CONFIG, 32'd128), command(0, 1'b1, ADDRESS_CONFIG, 32'd128));
+    ring_forward(command(1, 1'b0, ADDRESS_ID, 32'hDEAD_BEEF), command(0, 1'b0, ADDRESS_ID, 32'hDEAD_BEEF));
+    ring_forward(command(127, 1'b1, ADDRESS_STATUS, 32'h7), command(126, 1'b1, ADDRESS_STATUS, 32'h7));
+    ring_forward({32'h0000_0040, 8'h81, 8'h80}, {32'h0000_0040, 8'h81, 8'h80});
+    ring_forward({32'hFFFF_FFFF, 8'h00, 8'h82}, {32'hFFFF_FFFF, 8'h00, 8'h82});
+    register_expect(ADDRESS_CONFIG, 32'd4032, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // tall stripes, with a height change during the frame that only the next frame takes
+    register_write(ADDRESS_CONFIG, 32'd128);
+    register_expect(ADDRESS_CONFIG, 32'd128, 32'hFFFF_FFFF);
+    load_case("tall", 1'b1);
+    if (case_stripe_rows != 128)
+      fail($sformatf("tall case has stripe rows %0d", case_stripe_rows));
+    wait_pixels(pixel_total / 4);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd64);
+    wait_case();
+    wait_core(200);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    check_frames_register();
+  endtask
+
+  task automatic test_workload();
+    real rate;
+
+    run_case("textured");
+    rate = real'(last_pixel_cycle - first_pixel_cycle) / real'(pixel_total);
+    $display("FIGURE cycles_per_pixel %0.4f", rate);
+  endtask
+
+  // sequence
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "smoke";
+    if ($value$plusargs("cases=%s", case_dir))
+      $display("cases from %s", case_dir);
+    $display("run %s, core_clk %0.3f ns", test, core_period);
+    start_up();
+
+    case (test)
+      "smoke", "textured", "extremes", "histories", "frames2": begin
+        watchdog_cycles = 1500000;
+        run_case(test);
+        check_frames_register();
+      end
+      "backpressure": begin
+        watchdog_cycles = 3000000;
+        test_backpressure();
+      end
+      "framing": begin
+        watchdog_cycles = 1500000;
+        test_framing();
+      end
+      "core_reset": begin
+        watchdog_cycles = 1500000;
+        test_core_reset();
+      end
+      "ring_reset": begin
+        watchdog_cycles = 1000000;
+        test_ring_reset();
+      end
+      "tready_reset": begin
+        watchdog_cycles = 1000000;
+        test_tready_reset();
+      end
+      "registers": begin
+        watchdog_cycles = 1500000;
+        test_registers();
+      end
+      "workload": begin
+        watchdog_cycles = 1500000;
+        test_workload();
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_core(300);
+    if (!failed && (expect_next != expect_total || frames_seen != case_frames))
+      fail($sformatf("%s ended at word %0d of %0d, frame %0d of %0d", case_name, expect_next, expect_total, frames_seen, case_frames));
+    if (!failed) begin
+      $display("%s: %0d frames, %0d segments, %0d words checked in %0d core cycles", test, frames_total, segments_seen, words_seen, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
