@@ -122,3 +122,25 @@ Findings R12 and later were found by the project during design.
        fixed by positions (depth-first event order), so the decoder knows it.
      - Testbench runs ``textured`` and ``workload`` (two stripes in a frame);
        model round trip over several stripes.
+   * - R13
+     - Because d[n] leaves one row late at every level, an LH or HH parent row
+       reads its children's m_P one input row after the child level has
+       written its next top row. At the end of every 64th level-1 row a
+       component then holds 2,144 pending nibbles (1,280 at level 1), more
+       than the 2,048 of its 256x32.
+     - serious
+     - The map keeps 2,048 nibbles in the SRAM and 96 in flip-flops; level 2
+       to 4 top rows are parked and moved once the parent has read the old
+       word.
+     - Tree coder's own test against the model's record words (327,680
+       records); testbench runs ``textured``, ``tall`` and ``frames2``.
+   * - R14
+     - A cascade advances one level every four cycles in ``lift_l25``, and the
+       tree coder takes the next level-1 event only after the cascade's last
+       item. In the level-1 rows whose cascades reach level 3 and deeper
+       (rows 14, 18, 22 and so on of a stripe) the level-1 event queue fills
+       and ``pix_ready`` drops, about 3,970 cycles per 64-row stripe.
+     - serious
+     - Open: the queues between the wavelet and the tree coder must cover a
+       cascade's latency.
+     - Testbench run ``workload`` (2.0753 cycles per pixel before the fix).
