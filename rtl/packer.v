@@ -179,6 +179,15 @@ module packer #(
     end
     if (push) begin
       out_data <= hold_valid ? {word, hold_word} : {64'd0, word};
+    end
+  end
+
+  // tkeep and tlast are reset too, so the port never shows an unknown beat shape
+  always @(posedge clk) begin
+    if (reset) begin
+      out_half <= 1'b0;
+      out_last <= 1'b0;
+    end else if (push) begin
       out_half <= ~hold_valid;
       out_last <= grant_f;
     end
