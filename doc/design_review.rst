@@ -141,6 +141,8 @@ Findings R12 and later were found by the project during design.
        (rows 14, 18, 22 and so on of a stripe) the level-1 event queue fills
        and ``pix_ready`` drops, about 3,970 cycles per 64-row stripe.
      - serious
-     - Open: the queues between the wavelet and the tree coder must cover a
-       cascade's latency.
-     - Testbench run ``workload`` (2.0753 cycles per pixel before the fix).
+     - A queue of five more level-1 events per component in the tree coder's
+       walk (572 flip-flops) covers the cascade latency; its peak occupancy is
+       six on the workload.
+     - Testbench run ``workload``: 2.0753 cycles per pixel before the fix,
+       2.0000 after.

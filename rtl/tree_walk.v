@@ -80,6 +80,28 @@ module tree_walk (
   reg [47:0] l1_first;
   reg [47:0] l1_second;
 
+  // level-1 event queue behind the input registers, one per component
+  // five slots hold the events that pile up while the walk waits for the
+  // deepest cascades at a row end, so lift_l1 never stalls the pixel port
+  localparam EVENT_SLOTS = 5;
+  localparam integer LAST_SLOT_INDEX = EVENT_SLOTS - 1;
+  localparam [2:0] LAST_SLOT = LAST_SLOT_INDEX[2:0];
+  localparam [3:0] SLOT_STRIDE = EVENT_SLOTS[3:0];
+  reg [8:0] event_count;
+  reg [8:0] event_write;
+  reg [8:0] event_read;
+  reg [12:0] event_control [0:EVENT_SLOTS-1];
+  reg [31:0] event_coefs [0:3*EVENT_SLOTS-1];
+
+  // queue slot of a component's event
+  function [3:0] event_slot;
+    input [1:0] component;
+    input [2:0] pointer;
+    begin
+      event_slot = {2'b00, component} * SLOT_STRIDE + {1'b0, pointer};
+    end
+  endfunction
+
   // level 2..5 input registers
   reg [2:0] l25_full;
   reg [2:0] l25_ready_q;
@@ -159,19 +181,53 @@ module tree_walk (
       band = second_q ? BAND_LL : BAND_HL;
   end
 
-  wire [2:0] l1_full_next = (l1_full & ~{3{consume & source_l1}}) | (l1_valid & l1_ready_q);
+  // an event goes straight to the input register when that and the queue are
+  // empty, and to the queue otherwise. The register refills from the queue in
+  // the cycle after the walk takes it, which keeps consume off the queue.
+  wire l1_pop = consume & source_l1;
+  wire [2:0] l1_push = l1_valid & l1_ready_q;
+  reg [2:0] queued;
+  reg [2:0] enqueue;
+  reg [2:0] dequeue;
+  reg [2:0] l1_full_next;
+  reg [2:0] l1_ready_next;
+  reg [8:0] event_count_next;
+
+  always @(*) begin : event_queue
+    integer c;
+    for (c = 0; c < 3; c = c + 1) begin
+      queued[c] = event_count[c*3 +: 3] != 3'd0;
+      enqueue[c] = l1_push[c] & (l1_full[c] | queued[c]);
+      dequeue[c] = ~l1_full[c] & queued[c];
+      l1_full_next[c] = (l1_full[c] & ~l1_pop) | dequeue[c] | (l1_push[c] & ~enqueue[c]);
+      event_count_next[c*3 +: 3] = event_count[c*3 +: 3] + {2'd0, enqueue[c]} - {2'd0, dequeue[c]};
+      l1_ready_next[c] = event_count_next[c*3 +: 3] != EVENT_SLOTS;
+    end
+  end
+
   wire [2:0] l25_full_next = (l25_full & ~{3{consume & ~source_l1}}) | (l25_valid & l25_ready_q);
 
   // input registers
-  always @(posedge clk) begin
+  always @(posedge clk) begin : pointers
+    integer c;
     if (reset) begin
       l1_full <= 3'd0;
       l1_ready_q <= 3'd0;
+      event_count <= 9'd0;
+      event_write <= 9'd0;
+      event_read <= 9'd0;
       l25_full <= 3'd0;
       l25_ready_q <= 3'd0;
     end else begin
       l1_full <= l1_full_next;
-      l1_ready_q <= ~l1_full_next;
+      l1_ready_q <= l1_ready_next;
+      event_count <= event_count_next;
+      for (c = 0; c < 3; c = c + 1) begin
+        if (enqueue[c])
+          event_write[c*3 +: 3] <= (event_write[c*3 +: 3] == LAST_SLOT) ? 3'd0 : event_write[c*3 +: 3] + 3'd1;
+        if (dequeue[c])
+          event_read[c*3 +: 3] <= (event_read[c*3 +: 3] == LAST_SLOT) ? 3'd0 : event_read[c*3 +: 3] + 3'd1;
+      end
       l25_full <= l25_full_next;
       l25_ready_q <= ~l25_full_next;
     end
@@ -180,21 +236,29 @@ module tree_walk (
   always @(posedge clk) begin : capture
     integer c;
     for (c = 0; c < 3; c = c + 1) begin
-      if (l1_valid[c] && l1_ready_q[c]) begin
-        l1_first[c*16 +: 16] <= l1_coef0[c*16 +: 16];
-        l1_second[c*16 +: 16] <= l1_coef1[c*16 +: 16];
+      if (enqueue[c])
+        event_coefs[event_slot(c[1:0], event_write[c*3 +: 3])] <= {l1_coef1[c*16 +: 16], l1_coef0[c*16 +: 16]};
+      if (~l1_full[c]) begin
+        if (queued[c]) begin
+          l1_first[c*16 +: 16] <= event_coefs[event_slot(c[1:0], event_read[c*3 +: 3])][15:0];
+          l1_second[c*16 +: 16] <= event_coefs[event_slot(c[1:0], event_read[c*3 +: 3])][31:16];
+        end else begin
+          l1_first[c*16 +: 16] <= l1_coef0[c*16 +: 16];
+          l1_second[c*16 +: 16] <= l1_coef1[c*16 +: 16];
+        end
       end
       if (l25_valid[c] && l25_ready_q[c]) begin
         l25_first[c*16 +: 16] <= l25_coef0[c*16 +: 16];
         l25_second[c*16 +: 16] <= l25_coef1[c*16 +: 16];
       end
     end
-    if (l1_valid[0] && l1_ready_q[0]) begin
-      l1_high <= l1_high_row[0];
-      l1_odd <= l1_row_odd[0];
-      l1_pair <= l1_column[8:0];
-      l1_cascade_q <= l1_cascade[0];
-      l1_token <= l1_frame_end[0];
+    if (enqueue[0])
+      event_control[event_write[2:0]] <= {l1_high_row[0], l1_row_odd[0], l1_column[8:0], l1_cascade[0], l1_frame_end[0]};
+    if (~l1_full[0]) begin
+      if (queued[0])
+        {l1_high, l1_odd, l1_pair, l1_cascade_q, l1_token} <= event_control[event_read[2:0]];
+      else
+        {l1_high, l1_odd, l1_pair, l1_cascade_q, l1_token} <= {l1_high_row[0], l1_row_odd[0], l1_column[8:0], l1_cascade[0], l1_frame_end[0]};
     end
     if (l25_valid[0] && l25_ready_q[0]) begin
       l25_empty_q <= l25_empty[0];
