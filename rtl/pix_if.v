@@ -50,6 +50,8 @@ module pix_if (
   reg frame_ending;
   reg flush_seen;
   reg [19:0] rows_done;
+  reg row_ended;
+  reg [11:0] row_incremented;
   reg line_flag;
   reg frame_flag;
   reg line_pulse;
@@ -123,6 +125,7 @@ module pix_if (
       rows <= 12'd64;
       row_last <= 12'd63;
       rows_done <= 20'd0;
+      row_ended <= 1'b0;
       line_flag <= 1'b0;
       frame_flag <= 1'b0;
       line_pulse <= 1'b0;
@@ -131,6 +134,10 @@ module pix_if (
     end else begin
       state <= state_next;
       busy_q <= state_next != IDLE;
+
+      // the row changes at most once in 1,024 pushes, so its increment is
+      // taken from a register to keep the adder off the pix_valid path
+      row_incremented <= row + 12'd1;
       line_pulse <= port_push & line_error;
       frame_pulse <= port_push & frame_error;
 
@@ -151,7 +158,8 @@ module pix_if (
       end
       if (port_push & pix_eof)
         frame_ending <= 1'b1;
-      if ((state != FLUSH) & (state != TOKEN) & push & column_end)
+      row_ended <= (state != FLUSH) & (state != TOKEN) & push & column_end;
+      if (row_ended)
         rows_done <= rows_done + 20'd1;
 
       // position
@@ -169,7 +177,7 @@ module pix_if (
             row <= 12'd0;
             first_stripe <= 1'b0;
           end else
-            row <= row + 12'd1;
+            row <= row_incremented;
         end else
           column <= column + 10'd1;
       end
