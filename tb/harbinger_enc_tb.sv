@@ -7,6 +7,7 @@ module harbinger_enc_tb;
   localparam int SEGMENT_DEPTH = 4096;
   localparam int RING_TIMEOUT = 400;
   localparam int LANES = 6;
+  localparam int REVISION = 0;
 
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_CONFIG = 7'h01;
@@ -32,9 +33,12 @@ module harbinger_enc_tb;
   end
 
   // ring_clk runs at 10.034 ns from an odd offset, so its edges slide across every core_clk phase
+  localparam real RING_HALF = 5.017;
+  real ring_half = RING_HALF;
+
   initial begin
     #3.71;
-    forever #5.017 ring_clk = ~ring_clk;
+    forever #(ring_half) ring_clk = ~ring_clk;
   end
 
   // design
@@ -109,6 +113,7 @@ module harbinger_enc_tb;
   bit ring_reset_request = 1'b1;
   bit pixel_feed = 1'b0;
   bit pixel_abort = 1'b0;
+  int pixel_limit = PIXEL_DEPTH;
   int pixel_gap_percent = 0;
   int ready_mode = 0;
   int ready_stall_percent = 0;
@@ -154,7 +159,7 @@ module harbinger_enc_tb;
     if (pixel_abort) begin
       pix_valid <= 1'b0;
     end else if (!pix_valid || taken) begin
-      if (pixel_feed && pixel_accepted < pixel_total && random_percent() >= pixel_gap_percent) begin
+      if (pixel_feed && pixel_accepted < pixel_total && pixel_accepted < pixel_limit && random_percent() >= pixel_gap_percent) begin
         pix_eof <= pixel_memory[pixel_accepted][37];
         pix_eol <= pixel_memory[pixel_accepted][36];
         pix_data <= pixel_memory[pixel_accepted][35:0];
@@ -407,6 +412,8 @@ module harbinger_enc_tb;
 
   // ring master, bytes out
   logic [47:0] ring_tx_packet = '0;
+  logic [47:0] ring_tx_chained = '0;
+  bit ring_tx_chain = 1'b0;
   bit ring_tx_start = 1'b0;
   bit ring_tx_wait_core = 1'b0;
   int ring_tx_index = 6;
@@ -423,6 +430,7 @@ module harbinger_enc_tb;
     if (ring_reset_request) begin
       ring_tx_index = 6;
       ring_tx_start = 1'b0;
+      ring_tx_chain = 1'b0;
     end else if (ring_tx_start && ring_tx_index == 6 && ring_high_cycles >= 2 && (!ring_tx_wait_core || core_rst_n)) begin
       ring_tx_index = 0;
       ring_tx_start = 1'b0;
@@ -432,6 +440,11 @@ module harbinger_enc_tb;
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_tx_packet[8 * ring_tx_index +: 8];
       ring_tx_index = ring_tx_index + 1;
+      if (ring_tx_index == 6 && ring_tx_chain) begin
+        ring_tx_packet = ring_tx_chained;
+        ring_tx_chain = 1'b0;
+        ring_tx_index = 0;
+      end
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= 8'h00;
@@ -569,6 +582,132 @@ module harbinger_enc_tb;
       fail($sformatf("packet %s should come back as %s, got %s", packet_text(packet), packet_text(expected), packet_text(reply)));
   endtask
 
+  task automatic status_wait(input logic [31:0] expected, input string event_name);
+    logic [31:0] value;
+
+    for (int attempt = 0; attempt < 20 && !failed; attempt++) begin
+      register_access(1'b0, ADDRESS_STATUS, 32'h0, 8'h80, value);
+      if (value == expected)
+        return;
+      wait_core(500);
+    end
+    fail($sformatf("STATUS reads %h after the %s, expected %h", value, event_name, expected));
+  endtask
+
+  // a read whose reply crosses back while the test changes the register. ring_clk is slowed to a 1 us
+  // period after the last byte, and ring_slow_point rises 60 ns after the second slow edge, once the
+  // command has reached the core.
+  bit ring_slow_point = 1'b0;
+
+  task automatic register_read_slow(input logic [6:0] address, output logic [47:0] reply);
+    logic [47:0] request;
+    int packets_before;
+
+    request = command(0, 1'b0, address, 32'h0);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(request, 1'b0);
+    ring_sent();
+    @(posedge ring_clk);
+    #0.1;
+    ring_half = 500.0;
+    repeat (2) @(posedge ring_clk);
+    #60;
+    ring_slow_point = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_half = RING_HALF;
+    ring_slow_point = 1'b0;
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+  endtask
+
+  // a second packet while the node is busy with the first, as twelve consecutive bytes or during the reply
+  task automatic ring_send_while_busy(input logic [47:0] first, input logic [47:0] second, input bit during_reply, output logic [47:0] reply);
+    int packets_before;
+
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    @(negedge ring_clk);
+    ring_tx_packet = first;
+    ring_tx_wait_core = 1'b0;
+    ring_tx_chained = second;
+    ring_tx_chain = !during_reply;
+    ring_tx_start = 1'b1;
+    ring_expecting = 1'b1;
+    if (during_reply) begin
+      while (!failed && ring_rx_count < 2 && ring_rx_packets == packets_before)
+        @(negedge ring_clk);
+      ring_tx_packet = second;
+      ring_tx_start = 1'b1;
+    end
+    ring_receive(packets_before, first, reply);
+    wait_ring(RING_TIMEOUT);
+    if (!failed && ring_rx_packets != packets_before + 1)
+      fail($sformatf("%0d replies to a packet sent while the node was busy", ring_rx_packets - packets_before));
+    ring_lock = 1'b0;
+  endtask
+
+  // a CONFIG write overtaken by a core reset. CONFIG reads 64 after the reset whether the write ran
+  // before it or was caught pending.
+  task automatic write_at_core_reset(input int delay, output logic [7:0] header);
+    logic [47:0] request;
+    logic [47:0] reply;
+    logic [31:0] value;
+    int packets_before;
+
+    request = command(0, 1'b1, ADDRESS_CONFIG, 32'd128);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(request, 1'b0);
+    ring_sent();
+    repeat (delay) @(negedge core_clk);
+    core_reset_request = 1'b1;
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    header = reply[7:0];
+    if (!failed && (reply[15:8] != request[15:8] || (header != 8'h80 && header != 8'h81) || (header == 8'h80 && reply[47:16] != 32'd128)))
+      fail($sformatf("write overtaken by a core reset %0d cycles after its last byte answered %s", delay, packet_text(reply)));
+    wait_core(100);
+    core_reset_end();
+    wait_ring(20);
+    register_access(1'b0, ADDRESS_CONFIG, 32'h0, 8'h80, value);
+    if (!failed && value != 32'd64)
+      fail($sformatf("CONFIG reads %h after a core reset %0d cycles after a write answered %h", value, delay, header));
+  endtask
+
+  // a write of a refused height sent during a core reset. Only a write answered done may run, and it
+  // sets config_error. Every byte of the packet is 81, so a command made from any part of it is also
+  // a refused CONFIG write.
+  task automatic write_at_reset_end(input int delay, output logic [7:0] header);
+    logic [47:0] request;
+    logic [47:0] reply;
+    logic [31:0] value;
+    int packets_before;
+
+    request = command(0, 1'b1, ADDRESS_CONFIG, 32'h8181_8181);
+    @(negedge core_clk);
+    core_reset_request = 1'b1;
+    wait_ring(4);
+    ring_acquire();
+    packets_before = ring_rx_packets;
+    ring_send(request, 1'b0);
+    repeat (delay) @(negedge core_clk);
+    core_reset_request = 1'b0;
+    ring_receive(packets_before, request, reply);
+    ring_lock = 1'b0;
+    header = reply[7:0];
+    if (!failed && (reply[47:8] != request[47:8] || (header != 8'h80 && header != 8'h81)))
+      fail($sformatf("write sent %0d cycles before a core reset ends answered %s", delay, packet_text(reply)));
+    wait_ring(20);
+    register_access(1'b0, ADDRESS_STATUS, 32'h0, 8'h80, value);
+    if (!failed && value != (header == 8'h80 ? 32'h0000_0004 : 32'h0))
+      fail($sformatf("STATUS reads %h after a write answered %h, sent %0d cycles before a core reset ended", value, header, delay));
+    register_access(1'b0, ADDRESS_CONFIG, 32'h0, 8'h80, value);
+    if (!failed && value != 32'd64)
+      fail($sformatf("CONFIG reads %h after a write answered %h, sent %0d cycles before a core reset ended", value, header, delay));
+    register_write(ADDRESS_STATUS, 32'h0000_0004);
+  endtask
+
   // an ID read is answered done or not ready; which one depends on the core reset level seen across the crossing
   task automatic ring_probe();
     logic [47:0] request;
@@ -674,6 +813,25 @@ module harbinger_enc_tb;
       fail($sformatf("%s was made for %0d lanes", name, case_lanes));
   endtask
 
+  // transfers with a line error
+  int error_pixels[$];
+
+  function automatic void find_error_pixels(input int pixels);
+    int column;
+    bit eol;
+    bit eof;
+
+    column = 0;
+    error_pixels.delete();
+    for (int index = 0; index < pixels; index++) begin
+      eol = pixel_memory[index][36];
+      eof = pixel_memory[index][37];
+      if (((eol || eof) && column != 1023) || (column == 1023 && !eol))
+        error_pixels.push_back(index);
+      column = (eol || eof || column == 1023) ? 0 : column + 1;
+    end
+  endfunction
+
   // loads a case with the pixel port and the checker idle
   task automatic load_case(input string name, input bit start_feed);
     int pixels;
@@ -693,6 +851,7 @@ module harbinger_enc_tb;
       fail($sformatf("%s.pix is shorter than %0d pixels or does not end with pix_eof", name, pixels));
     if (expect_memory[expect_total - 1][63:60] != TAG_FRAME)
       fail($sformatf("%s.exp is shorter than %0d words or does not end with a frame trailer", name, expect_total));
+    find_error_pixels(pixels);
 
     @(negedge core_clk);
     case_name = name;
@@ -706,6 +865,7 @@ module harbinger_enc_tb;
     clear_segment();
     output_discard = 1'b0;
     pixel_abort = 1'b0;
+    pixel_limit = PIXEL_DEPTH;
     pixel_feed = start_feed;
     $display("case %s: %0d pixels, %0d frames, %0d words, stripe rows %0d", name, pixels, case_frames, expect_total, case_stripe_rows);
   endtask
@@ -768,11 +928,63 @@ module harbinger_enc_tb;
   endtask
 
   // runs
+  task automatic test_textured();
+    logic [47:0] reply;
+
+    register_write(ADDRESS_CONFIG, 32'd128);
+    register_expect(ADDRESS_CONFIG, 32'd128, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // the frame starts while the reply of a STATUS read crosses back
+    fork
+      register_read_slow(ADDRESS_STATUS, reply);
+      begin
+        wait (ring_slow_point);
+        load_case("tall", 1'b1);
+      end
+    join
+    if (!failed && reply != {32'h0, 1'b0, ADDRESS_STATUS, 8'h80})
+      fail($sformatf("STATUS read before the first pixel answered %s, busy must be clear", packet_text(reply)));
+    if (case_stripe_rows != 128)
+      fail($sformatf("tall case has stripe rows %0d", case_stripe_rows));
+
+    // a new height during the frame is kept for the next frame
+    wait_pixels(pixel_total / 4);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, 32'd64);
+    wait_case();
+    wait_core(200);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    check_frames_register();
+  endtask
+
+  task automatic test_frames2();
+    load_case("missing_eol_then_short_frame", 1'b1);
+    if (error_pixels.size() != 1)
+      fail($sformatf("missing_eol_then_short_frame has %0d line errors, one was expected", error_pixels.size()));
+
+    // the first frame's line error is sticky, the second frame raises a frame error alone
+    while (!failed && frames_seen < 1)
+      @(negedge core_clk);
+    register_expect(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_00FF);
+    register_write(ADDRESS_STATUS, 32'h0000_0007);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'h0000_00FF);
+    wait_case();
+    wait_core(200);
+    if (status_errors_expected != 2'b11)
+      fail($sformatf("missing_eol_then_short_frame gives error flags %b, both were expected", status_errors_expected));
+    register_expect(ADDRESS_STATUS, 32'h0000_0002, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0002);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    check_frames_register();
+  endtask
+
   task automatic test_backpressure();
     ready_stall_percent = 35;
     ready_mode = 2;
     pixel_gap_percent = 10;
-    load_case("frames2", 1'b1);
+    load_case("textured_and_flat_frames", 1'b1);
     fork
       begin
         while (!failed && expect_next < expect_total) begin
@@ -791,18 +1003,56 @@ module harbinger_enc_tb;
   endtask
 
   task automatic test_framing();
-    run_case("short_line");
-    if (status_errors_expected != 2'b01)
-      fail($sformatf("short_line case gives error flags %b, a line error alone was expected", status_errors_expected));
-    register_expect(ADDRESS_STATUS, {23'h0, 1'b0, 5'h0, 1'b0, status_errors_expected}, 32'hFFFF_FFFF);
-    register_write(ADDRESS_STATUS, 32'h0000_0007);
-    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    logic [47:0] reply;
+    int errors[$];
 
-    run_case("short_frame");
-    if (!status_errors_expected[1])
-      fail("short_frame case gives no frame error");
-    register_expect(ADDRESS_STATUS, {23'h0, 1'b0, 5'h0, 1'b0, status_errors_expected}, 32'hFFFF_FFFF);
-    register_write(ADDRESS_STATUS, 32'h0000_0003);
+    load_case("line_and_frame_errors", 1'b0);
+    errors = error_pixels;
+    if (errors.size() != 3) begin
+      fail($sformatf("line_and_frame_errors has %0d line errors, three were expected", errors.size()));
+      return;
+    end
+
+    // short line, with a STATUS read whose reply crosses back as the error pixel goes in
+    pixel_limit = errors[0];
+    pixel_feed = 1'b1;
+    wait_pixels(errors[0]);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    fork
+      register_read_slow(ADDRESS_STATUS, reply);
+      begin
+        wait (ring_slow_point);
+        @(negedge core_clk);
+        pixel_limit = errors[1];
+      end
+    join
+    if (!failed && reply != {32'h0000_0100, 1'b0, ADDRESS_STATUS, 8'h80})
+      fail($sformatf("STATUS read before the short line answered %s", packet_text(reply)));
+    status_wait(32'h0000_0101, "short line");
+    register_write(ADDRESS_STATUS, 32'h0000_0001);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+
+    // column 1023 without pix_eol
+    wait_pixels(errors[1]);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    @(negedge core_clk);
+    pixel_limit = errors[2];
+    status_wait(32'h0000_0101, "column 1023 without pix_eol");
+    register_write(ADDRESS_STATUS, 32'h0000_0001);
+
+    // pix_eof without pix_eol on a short row, 32 rows into the stripe
+    wait_pixels(errors[2]);
+    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    @(negedge core_clk);
+    pixel_limit = PIXEL_DEPTH;
+    wait_case();
+    wait_core(200);
+    if (status_errors_expected != 2'b11)
+      fail($sformatf("line_and_frame_errors gives error flags %b, both were expected", status_errors_expected));
+    register_expect(ADDRESS_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0002);
+    register_expect(ADDRESS_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0001);
     register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
 
     // refused heights
@@ -824,10 +1074,35 @@ module harbinger_enc_tb;
     logic [31:0] value;
     int packets_before;
     bit first_write_done;
+    logic [7:0] header;
+    int not_ready;
+
+    // writes overtaken by a core reset 0 to 40 core cycles after their last byte
+    not_ready = 0;
+    for (int delay = 0; delay <= 40 && !failed; delay += 2) begin
+      write_at_core_reset(delay, header);
+      if (header == 8'h81)
+        not_ready++;
+    end
+    $display("writes overtaken by a core reset: %0d of 21 answered not ready", not_ready);
+    if (!failed && not_ready == 0)
+      fail("no write overtaken by a core reset was answered not ready");
+
+    // writes sent while a core reset ends 0 to 150 core cycles later
+    not_ready = 0;
+    for (int delay = 0; delay <= 150 && !failed; delay += 5) begin
+      write_at_reset_end(delay, header);
+      if (header == 8'h81)
+        not_ready++;
+    end
+    $display("writes as a core reset ends: %0d of 31 answered not ready", not_ready);
+    if (!failed && (not_ready == 0 || not_ready == 31))
+      fail("the writes as a core reset ends were all answered alike");
 
     ring_traffic_start();
     load_case("smoke", 1'b1);
-    wait_pixels(pixel_total / 3);
+    wait_pixels(pixel_total / 6);
+
     ring_traffic_stop();
     if (words_seen == 0)
       fail("no coded word before the core reset");
@@ -983,14 +1258,14 @@ module harbinger_enc_tb;
   endtask
 
   task automatic test_registers();
+    logic [47:0] reply;
     logic [31:0] value;
 
-    read_config("tall");
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
     register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
     register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
     register_expect(ADDRESS_FRAMES, 32'h0, 32'hFFFF_FFFF);
-    register_expect(ADDRESS_INFO, {24'h0, 4'(case_revision), 4'(LANES)}, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_INFO, {24'h0, 4'(REVISION), 4'(LANES)}, 32'hFFFF_FFFF);
 
     // read-only registers keep their values
     register_write(ADDRESS_ID, 32'h0123_4567);
@@ -999,7 +1274,7 @@ module harbinger_enc_tb;
     register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
     register_expect(ADDRESS_FRAMES, 32'h0, 32'hFFFF_FFFF);
-    register_expect(ADDRESS_INFO, {24'h0, 4'(case_revision), 4'(LANES)}, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_INFO, {24'h0, 4'(REVISION), 4'(LANES)}, 32'hFFFF_FFFF);
     register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
 
     // heights
@@ -1034,19 +1309,31 @@ module harbinger_enc_tb;
     register_expect(ADDRESS_CONFIG, 32'd4032, 32'hFFFF_FFFF);
     register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
 
-    // tall stripes, with a height change during the frame that only the next frame takes
-    register_write(ADDRESS_CONFIG, 32'd128);
-    register_expect(ADDRESS_CONFIG, 32'd128, 32'hFFFF_FFFF);
-    load_case("tall", 1'b1);
-    if (case_stripe_rows != 128)
-      fail($sformatf("tall case has stripe rows %0d", case_stripe_rows));
-    wait_pixels(pixel_total / 4);
-    register_expect(ADDRESS_STATUS, 32'h0000_0100, 32'hFFFF_FFFF);
+    // packets that reach a busy node are dropped
+    ring_send_while_busy(command(0, 1'b1, ADDRESS_CONFIG, 32'd192), command(0, 1'b1, ADDRESS_CONFIG, 32'd256), 1'b0, reply);
+    if (!failed && reply != (command(0, 1'b1, ADDRESS_CONFIG, 32'd192) | 48'h80))
+      fail($sformatf("write followed at once by another answered %s", packet_text(reply)));
+    register_expect(ADDRESS_CONFIG, 32'd192, 32'hFFFF_FFFF);
+    ring_send_while_busy(command(0, 1'b0, ADDRESS_CONFIG, 32'h0), command(0, 1'b1, ADDRESS_CONFIG, 32'd320), 1'b1, reply);
+    if (!failed && reply != {32'd192, 1'b0, ADDRESS_CONFIG, 8'h80})
+      fail($sformatf("read followed by a write during its reply answered %s", packet_text(reply)));
+    register_expect(ADDRESS_CONFIG, 32'd192, 32'hFFFF_FFFF);
+    ring_send_while_busy(command(1, 1'b0, ADDRESS_ID, 32'h0), command(0, 1'b1, ADDRESS_CONFIG, 32'd384), 1'b0, reply);
+    if (!failed && reply != command(0, 1'b0, ADDRESS_ID, 32'h0))
+      fail($sformatf("forward followed at once by a write came back as %s", packet_text(reply)));
+    register_expect(ADDRESS_CONFIG, 32'd192, 32'hFFFF_FFFF);
+
+    // back-to-back accesses, each read right after the write it checks
+    for (int step = 1; step <= 4 && !failed; step++) begin
+      register_write(ADDRESS_CONFIG, 32'(64 * step));
+      register_expect(ADDRESS_CONFIG, 32'(64 * step), 32'hFFFF_FFFF);
+    end
+    register_write(ADDRESS_CONFIG, 32'd8);
     register_write(ADDRESS_CONFIG, 32'd64);
-    wait_case();
-    wait_core(200);
-    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_STATUS, 32'h0000_0004, 32'hFFFF_FFFF);
     register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
+    register_write(ADDRESS_STATUS, 32'h0000_0004);
+    register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
     check_frames_register();
   endtask
 
@@ -1056,6 +1343,8 @@ module harbinger_enc_tb;
     run_case("textured");
     rate = real'(last_pixel_cycle - first_pixel_cycle) / real'(pixel_total);
     $display("FIGURE cycles_per_pixel %0.4f", rate);
+    if (rate > 2.0)
+      fail($sformatf("%0.4f cycles per pixel, more than 2.0", rate));
   endtask
 
   // sequence
@@ -1070,21 +1359,29 @@ module harbinger_enc_tb;
     start_up();
 
     case (test)
-      "smoke", "textured", "extremes", "histories", "frames2": begin
-        watchdog_cycles = 1500000;
+      "smoke", "extremes", "histories": begin
+        watchdog_cycles = 1000000;
         run_case(test);
         check_frames_register();
+      end
+      "textured": begin
+        watchdog_cycles = 1500000;
+        test_textured();
+      end
+      "frames2": begin
+        watchdog_cycles = 1500000;
+        test_frames2();
       end
       "backpressure": begin
         watchdog_cycles = 3000000;
         test_backpressure();
       end
       "framing": begin
-        watchdog_cycles = 1500000;
+        watchdog_cycles = 1000000;
         test_framing();
       end
       "core_reset": begin
-        watchdog_cycles = 1500000;
+        watchdog_cycles = 1000000;
         test_core_reset();
       end
       "ring_reset": begin
@@ -1096,7 +1393,7 @@ module harbinger_enc_tb;
         test_tready_reset();
       end
       "registers": begin
-        watchdog_cycles = 1500000;
+        watchdog_cycles = 500000;
         test_registers();
       end
       "workload": begin
