@@ -1,0 +1,79 @@
+WORK ?= build/orfs
+NUM_CORES ?= 8
+RESULTS = $(WORK)/results/asap7/harbinger_enc/base
+STAMPS = $(WORK)/stamps
+
+# the platform sets its own list, so ours goes on the command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+include flow/floorplan.mk
+
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+STAMP = flow/stamp.sh
+
+.PHONY: synth floorplan place cts route final report-place check-floorplan check-floorplan-bad early placed-checks bench ci signoff FORCE
+
+# stages restart when the content of their inputs changes
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(VERILOG_FILES) flow/config.mk flow/synth.mk -- $(DONT_USE_CELLS) $(VERILOG_TOP_PARAMS)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	python3 flow/count_cells.py $(RESULTS)/1_2_yosys.v
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v constraints/*.sdc flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl
+
+# synthesis reads the clock period alone, so a changed SDC goes in here
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/place.mk flow/pins.tcl flow/place.tcl flow/supplies.tcl -- $(DONT_USE_CELLS)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-place
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+cts route final:
+	@echo "make $@: the flow is written through global placement; the clock tree, routing and final stages come next" >&2
+	@exit 1
+
+# timing, congestion and a picture of the placed design
+report-place: place
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl
+
+# floorplan targets: utilization, keep-outs, pin sides, macro orientation, layers, chains
+check-floorplan: place
+	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# the check must reject a placed design with one pin on the wrong side
+check-floorplan-bad: place
+	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(WORK)/wrong_pin_side.odb openroad -no_init -no_splash -exit tests/cases/floorplan_wrong_pin_side.tcl
+	@if CHECK_STAGE=place CHECK_ODB=$(WORK)/wrong_pin_side.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl; then \
+	  echo "check-floorplan passed a pin on the wrong side" >&2; exit 1; \
+	else echo "check-floorplan rejected the misplaced pin, as it must"; fi
+
+# constraints and taps on the placed database, and placement, macros and grid
+early: place
+	signoff run signoff/harbinger_enc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+placed-checks: place
+	signoff run signoff/harbinger_enc.toml --only placement,macros,grid -D stage=3_place --out build/signoff/placed
+
+bench:
+	signoff run signoff/harbinger_enc.toml --only lock,design,bench --out build/signoff/bench
+
+ci:
+	bash .ci/run
+
+signoff: final
+	signoff run signoff/harbinger_enc.toml

@@ -1,0 +1,2 @@
+# supplies of the cells that the step added
+global_connect

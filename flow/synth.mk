@@ -1,0 +1,5 @@
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_REPEATABLE_BUILD = 1

@@ -1,0 +1,97 @@
+Runs
+====
+
+Each run of the flow is made with ``make place NUM_CORES=8`` from the
+repository root, and read with ``make report-place`` (timing at the slow and
+fast corners with the functional SDC, a global route for congestion, and a
+picture), ``make check-floorplan`` and the early and placed sign-off checks.
+Timing at placement uses ideal clocks, so hold figures before the clock tree
+show the margin that hold repair must add, not a result. The records beside
+this file give the cause and fix of each run that decided something.
+
+Synthesis is flat at 1.0 ns with an empty adder map, ``-noabc`` and LVT, RVT
+and SLVT cells (LVT first), for LANES = 6 unless stated. Slack is in ps.
+Area is the cell area in um2 without the macros (10,885 um2), after
+placement, or after synthesis for a run that stopped there. Cells are the
+placed instances with taps and macros, or the synthesized cells where so
+marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - 001 flow bring-up
+     - placement (development netlist)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 2,726
+     - 21,800
+   * - 002 first placement
+     - placement
+     - -86.5
+     - -350.8
+     - -289.4
+     - 0
+     - not run
+     - 13,489
+     - 113,060
+   * - 003 test enable repair
+     - placement
+     - -86.0
+     - -351.3
+     - -289.4
+     - 0
+     - not run
+     - 13,490
+     - 113,064
+   * - 004 lanes
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - 101,907 / 120,222 synthesized (LANES 4 / 8)
+   * - 005 floorplan check, bad input
+     - check on run 003
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 006 mapping, empty adder map
+     - synthesis
+     - +103.5
+     - 0
+     - n/a
+     - n/a
+     - not run
+     - 14,156
+     - 115,161 synthesized
+   * - 006 mapping, platform adders
+     - synthesis
+     - -201.0
+     - -19,431
+     - n/a
+     - n/a
+     - not run
+     - 13,985
+     - 113,846 synthesized
+
+DRC is not run before routing. The hold figures are dominated by the
+ring domain, whose 300 ps uncertainty every hold path must cover; the
+worst ``core_clk`` hold path misses by 19 ps at an SRAM input.
