@@ -231,11 +231,15 @@ at most 1 / 4 + 1 / 8 + 1 / 16 + 1 / 32 of the level-1 rate in that row, so the
 peak of the whole tree stays below 0.75 records per cycle. The tree coder and
 the reversal buffer are rated at one record per cycle. Each record costs one
 write and one read, and the two single-port 256x64 SRAMs give exactly two
-accesses per cycle.
+accesses per cycle. A cascade advances one level every four cycles, and the
+tree coder takes the next level-1 event only after a cascade's last item, so
+six level-1 events per component are queued ahead of the walk to cover the
+deepest cascades at the ends of rows.
 
-A sibling group has at most 16 modeled bins at levels 2 to 5 (four MSBs, two
-bins for each of four member codes, two for each of two half codes) and 8 at
-level 1, where members have no MQD code. Three quarters of the coefficients
+A sibling group has at most 15 modeled bins at levels 2 to 5 (four MSBs, two
+bins for each of four member codes, and three for the two half codes, since
+m_P equals m_top or m_bot and one of them is a single bin) and 7 at level 1,
+where members have no MQD code. Three quarters of the coefficients
 are at level 1, so a stripe has at most 7.5 modeled bins per pixel, 3.75 per
 cycle. Even four lanes carry that at one bin per cycle each. Six lanes are
 planned for size and margin, and the sustained rate is measured by the
@@ -256,13 +260,15 @@ Memories
      - 1,024 x 31 bits
      - 32,768 bits
    * - 256x128, levels 2 to 5, per component
-     - two words per column, 960 columns, packed across words
-     - 960 columns, widths in the table below
+     - 32 bits per column in four-column words (levels 2 to 5 in words 0 to
+       239), and the 33rd bit of the odd-row v, 64 columns a word, in words
+       240 to 254
+     - 960 x 33 bits
      - 32,768 bits
    * - 256x32, per component
      - pending top halves and parent MQDs, one nibble each
-     - about 1,500 nibbles
-     - 2,048 nibbles
+     - 2,144 nibbles at the peak
+     - 2,048 nibbles, and 96 in flip-flops
    * - 256x64, two
      - three regions of 85 records
      - 255 words
@@ -270,9 +276,51 @@ Memories
 
 Coefficients are 16-bit signed. The worst-case L1 gain of the 5/3 analysis over
 five levels is 7.95 (HH5), so a 13-bit chroma sample stays below 32,768 in
-magnitude and q fits a nibble. The reference model searches the extreme input
-patterns for every word of the column state and every coefficient, and the
-RTL uses the widths it confirms.
+magnitude and q fits a nibble. The reference model (``model/bounds.py``)
+bounds every value exactly in its linear part, with every rounding residue at
+its worst end, and searches the extreme input patterns for what is reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Reached
+     - Bits
+   * - Column state, level 1, chroma (A, B)
+     - see ``model/bounds.py``
+     -
+     - 15 + 16
+   * - Column state, levels 2 to 5, chroma (A, B)
+     - level-2 v 37,633
+     - 37,629
+     - 16 + 17
+   * - Column state, luma, all levels
+     -
+     -
+     - one bit less in A and B
+   * - HH5 magnitude
+     - 32,587
+     - 32,564
+     - 15
+   * - Widest adder (v + d', d[k-1] + d[k] + 2)
+     - 63,331
+     - 63,284
+     - 17
+
+The level 2 to 5 state of a chroma component so needs 960 x 33 = 31,680
+bits. Only the v word after an odd row needs the 33rd bit, and it is written
+in odd rows and read in even rows, never both, so it lives in a separate
+region that is streamed per level instead of being packed across words.
+
+The map must hold, per component, the pending top halves and the m_P values
+that a parent has not yet read. Because d[n] leaves one row late at every
+level, an LH or HH parent reads its children's m_P one input row after the
+child level has written its next top row, and the count peaks at 2,144
+nibbles at the end of every 64th level-1 row (1,280 at level 1, 384, 320, 96
+and 64 at levels 2 to 5). The 256x32 holds 2,048. Level 2 to 4 top rows are
+parked and moved once the parent has read the old word, and 96 nibbles sit in
+flip-flops.
 
 Clocks, resets and modes
 ------------------------
