@@ -240,10 +240,12 @@ A sibling group has at most 15 modeled bins at levels 2 to 5 (four MSBs, two
 bins for each of four member codes, and three for the two half codes, since
 m_P equals m_top or m_bot and one of them is a single bin) and 7 at level 1,
 where members have no MQD code. Three quarters of the coefficients
-are at level 1, so a stripe has at most 7.5 modeled bins per pixel, 3.75 per
-cycle. Even four lanes carry that at one bin per cycle each. Six lanes are
-planned for size and margin, and the sustained rate is measured by the
-workload run of the testbench.
+are at level 1, so a stripe has at most 6.75 modeled bins per pixel, 3.4 per
+cycle (the plan's bound of 7.5 counted four bins for the half codes). The
+model measures 5.8 on textured data. Records are dealt to the lanes in turn
+and a lane codes one bin per cycle, so the lanes need headroom above the
+mean: the workload run measured 2.0746 cycles per pixel with four lanes and
+2.0000 with five and with six. Six lanes are kept for margin.
 
 Memories
 ~~~~~~~~
