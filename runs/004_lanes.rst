@@ -42,3 +42,34 @@ No lane count reaches 50,000 instances: LANES = 4 comes nearest at about
 without any lane). The lane count is for the sustained rate to decide, and
 the instance budget needs smaller ``lift_l25``, ``tree_coder`` and
 ``lift_l1`` units.
+
+Sustained rate against the lane count
+-------------------------------------
+
+The rate decides the lane count. The RTL of commit ``97a1c76`` was run with
+the testbench's ``workload`` run (two 64-row textured stripes, pixels always
+offered, ``cod_tready`` always high) at LANES = 4 and 5, in a scratch copy
+whose top parameter, model cases and testbench lane count were set to match
+(the bitstream depends on LANES):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cycles per pixel
+     - Smoke run
+   * - 4
+     - 2.0746 (fails the limit of 2.0)
+     - pass
+   * - 5
+     - 2.0000
+     - pass
+   * - 6
+     - 2.0000 (committed bench)
+     - pass
+
+Four lanes cannot carry the modeled bins of textured data at one pixel every
+two cycles, because records are dealt in turn and a heavy record holds its
+lane. Five lanes meet the limit on the workload with no measured margin. Six
+lanes are kept: the limit is stated for six, and one lane is about 4% of
+the instances, which does not change the distance to the budget.
