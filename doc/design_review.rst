@@ -146,3 +146,15 @@ Findings R12 and later were found by the project during design.
        six on the workload.
      - Testbench run ``workload``: 2.0753 cycles per pixel before the fix,
        2.0000 after.
+   * - R15
+     - The plan's 50,000 placed instances and its logic at half the macro
+       area do not hold: the first synthesis gave 111,156 cells (17,744
+       flip-flops) and 13,669 um2 of logic against 10,885 um2 of macros.
+       The three ``lift_l25`` hold 6,018 flip-flops, the six lanes 4,056, the
+       tree coder 3,466 and the three ``lift_l1`` 2,469.
+     - serious
+     - Open: no lane count reaches the budget (four lanes, the fewest, give
+       about 103,800 instances and miss the rate). The core is sized from
+       the netlist at 56%, so the floorplan scales. Smaller wavelet engines
+       and tree coder are needed to reach the budget.
+     - Runs 002, 004 and 009 (instance counts); ``checks/cell_mix.tcl``.
