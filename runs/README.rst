@@ -6,7 +6,9 @@ repository root, and read with ``make report-place`` (timing at the slow and
 fast corners with the functional SDC, a global route for congestion, and a
 picture), ``make check-floorplan`` and the early and placed sign-off checks.
 Timing at placement uses ideal clocks, so hold figures before the clock tree
-show the margin that hold repair must add, not a result. The records beside
+show the margin that hold repair must add, not a result. ``make cts`` and
+``make report-cts`` do the same after the clock tree, with propagated
+clocks. The records beside
 this file give the cause and fix of each run that decided something.
 
 Synthesis is flat at 1.0 ns with an empty adder map, ``-noabc`` and LVT, RVT
@@ -91,6 +93,24 @@ marked.
      - not run
      - 13,985
      - 113,846 synthesized
+   * - 007 CI from a clean build
+     - placement
+     - -41.7
+     - -251.4
+     - -286.0
+     - 0
+     - not run
+     - 13,967
+     - 116,876
+   * - 009 after the pixel-port fix
+     - placement (CI run of ``9f333b0``)
+     - +39.7
+     - 0
+     - -288.7
+     - 0
+     - not run
+     - 13,968
+     - 116,671
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; the
