@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 STAMP = flow/stamp.sh
 
-.PHONY: synth floorplan place cts route final report-place check-floorplan check-floorplan-bad early placed-checks bench ci signoff FORCE
+.PHONY: synth floorplan place cts route final report-place report-cts check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -25,7 +25,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	python3 flow/count_cells.py $(RESULTS)/1_2_yosys.v
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
-	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v constraints/*.sdc flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl
+	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v constraints/*.sdc flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl
 
 # synthesis reads the clock period alone, so a changed SDC goes in here
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -33,22 +33,32 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-1_synth do-floorplan
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/floorplan flow/place.mk flow/pins.tcl flow/place.tcl flow/supplies.tcl -- $(DONT_USE_CELLS)
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/place.mk flow/pins.tcl flow/place.tcl flow/supplies.tcl flow/scan_stitch.tcl -- $(DONT_USE_CELLS)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/place flow/cts.mk flow/clock_tree.tcl flow/clock.tcl constraints/*.sdc
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
 
-cts route final:
-	@echo "make $@: the flow is written through global placement; the clock tree, routing and final stages come next" >&2
+route final:
+	@echo "make $@: the flow is written through the clock tree; routing and the final stage come next" >&2
 	@exit 1
 
-# timing, congestion and a picture of the placed design
+# timing, congestion and a picture of the placed design, and of the design with its clock tree
 report-place: place
-	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl
+	$(ORFS) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=3_place
+
+report-cts: cts
+	$(ORFS) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=4_cts
 
 # floorplan targets: utilization, keep-outs, pin sides, macro orientation, layers, chains
 check-floorplan: place
@@ -61,6 +71,10 @@ check-floorplan-bad: place
 	@if CHECK_STAGE=place CHECK_ODB=$(WORK)/wrong_pin_side.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl; then \
 	  echo "check-floorplan passed a pin on the wrong side" >&2; exit 1; \
 	else echo "check-floorplan rejected the misplaced pin, as it must"; fi
+
+# a pattern through every scan chain of the placed netlist
+scan-shift: place
+	checks/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.tsv
 
 # constraints and taps on the placed database, and placement, macros and grid
 early: place

@@ -263,25 +263,27 @@ foreach cell $cells {
 if {$scan_flops == 0} {
   puts "note: no scan flops yet, chains not checked"
 } else {
-  proc next_in_chain {net} {
+  # next flop or scan output after a net, looking through repair buffers shared with functional loads
+  proc next_in_chain {net {depth 0}} {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop [[$inst findITerm QN] getNet]]
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            return [list wire [$output getNet]]
-          }
-        }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+        return [list flop [[$inst findITerm QN] getNet] [$inst getName]]
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {*scan_out*} [$bterm getName]]} {
         return [list port [$bterm getName]]
+      }
+    }
+    if {$depth < 8} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set found [next_in_chain [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+        if {$found ne {}} {
+          return $found
+        }
       }
     }
     return {}
@@ -293,21 +295,25 @@ if {$scan_flops == 0} {
     set net [$bterm getNet]
     set length 0
     set end ""
+    set last ""
     for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
       set next [next_in_chain $net]
       if {$next eq {}} break
-      lassign $next kind value
+      lassign $next kind value name
       if {$kind eq "port"} {
         set end $value
         break
       }
       if {$kind eq "flop"} {
         incr length
+        set last $name
       }
       set net $value
     }
     if {![string match {*scan_out*} $end] || $length == 0} {
       fail "chain from [$bterm getName] does not reach a scan output"
+    } elseif {[string match *_sync?stage1* $last]} {
+      fail "chain from [$bterm getName] ends on the synchronizer stage $last"
     } else {
       incr chains
       incr chained $length

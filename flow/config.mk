@@ -20,3 +20,4 @@ export ASAP7_USE_VT = LVT RVT SLVT
 include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk

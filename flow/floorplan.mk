@@ -8,3 +8,6 @@ export PDN_TCL = flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_LAST_GASP = 1
+
+# scan flops replace the plain ones before the core is sized from the cell area
+export PRE_FLOORPLAN_TCL = flow/scan_replace.tcl

@@ -102,6 +102,15 @@ marked.
      - not run
      - 13,967
      - 116,876
+   * - 008 first clock tree
+     - clock tree
+     - -7.7
+     - -12.1
+     - -76.2
+     - 0
+     - not run
+     - 15,139
+     - 124,061
    * - 009 after the pixel-port fix
      - placement (CI run of ``9f333b0``)
      - +39.7
