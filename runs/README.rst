@@ -120,7 +120,17 @@ marked.
      - not run
      - 13,968
      - 116,671
+   * - 010 CI with scan in the flow
+     - placement
+     - +33.4
+     - 0
+     - -276.6
+     - 0
+     - not run
+     - 15,734
+     - 118,477
 
 DRC is not run before routing. The hold figures are dominated by the
-ring domain, whose 300 ps uncertainty every hold path must cover; the
-worst ``core_clk`` hold path misses by 19 ps at an SRAM input.
+ring domain, whose 300 ps uncertainty every hold path must cover; before
+the clock tree the worst ``core_clk`` hold path misses by 15 to 19 ps at an
+SRAM input.
