@@ -20,9 +20,10 @@ The runs of the flow and their records are in `runs/`.
 
 ## Targets and results
 
-Figures are from commit `9f333b0` (CI run on a fresh clone) unless a row
+Figures are from commit `5b98e3f` (CI run on a fresh clone) unless a row
 names another run. Sign-off beyond the lock, design, bench, mutant, coverage
-and early checks has not been run: the flow stops at global placement.
+and early checks has not been run: the flow stops at global placement, with
+a first clock-tree trial after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,13 +33,14 @@ and early checks has not been run: the flow stops at global placement.
 | Coverage | 90% of lines and branches | 99.1%, 99.0% | `signoff run --only coverage` |
 | Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
 | Model round trip | lossless | 80 of 80 frames, both revisions | `python3 model/check.py` |
-| Core clock at SS with 5% OCV, 30 ps | WNS within -50 ps at placement | +39.7 ps, TNS 0, without scan flops | run 009 |
-| Hold at FF | met after repair | not run (ideal clocks at placement) | |
-| Instances | about 50,000 | 116,671 placed (108,453 cells) | run 009 |
-| Utilization at the floorplan | 56% | 56.1% | run 009, `make check-floorplan` |
-| Core aspect ratio | 1.6:1 | 268.6 x 167.7 um | run 009 |
+| Core clock at SS with 5% OCV, 30 ps | WNS within -50 ps at placement | +33.4 ps, TNS 0, with scan flops and clock gates | run 010 |
+| Hold at FF | met after repair | ring_clk -76.2 ps, core_clk +19.0 ps after a first clock tree | run 008 |
+| Instances | about 50,000 | 118,477 placed | run 010 |
+| Utilization at the floorplan | 56% | 56.1% | run 010, `make check-floorplan` |
+| Core aspect ratio | 1.6:1 | 275.7 x 172.0 um | run 010 |
 | Pin sides | pix west, cod east, ring south | pass | `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow | run 009 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route | run 010 |
+| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 18,336 scan flops, shift passes | run 010, `make scan-shift` |
 | SLVT share | at most 35% | 5.9% | `checks/cell_mix.tcl` on run 009 |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
@@ -52,8 +54,8 @@ so six lanes are kept (run 004).
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: placed timing does not yet include scan flip-flops, three surviving mutants have no test, the instance count is twice the budget |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: not started beyond a clock-tree trial |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, the instance count is more than twice the budget (review R15) |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: scan and coverage done, a first clock-tree trial (run 008); no routing, GDS, power or full sign-off yet, and no RTL freeze |
 
 ## Tools
 
