@@ -59,5 +59,7 @@ Test
 ``test_mode`` are high and both clocks run at 100 MHz. There are 16 chains on
 ``core_clk`` (``scan_in`` and ``scan_out``) and one on ``ring_clk``
 (``ring_scan_in`` and ``ring_scan_out``). The scan flip-flop of the kit has
-only an inverted output, so a chain inverts data at every odd number of
-flip-flops. The chain order is delivered with the netlist.
+only an inverted output, and each scan input takes the previous flip-flop's
+inverted output, so data inverts at every flip-flop and a chain of odd length
+returns its data inverted. The chain order (chain, position, instance) is
+delivered with the netlist.
