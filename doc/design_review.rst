@@ -158,3 +158,11 @@ Findings R12 and later were found by the project during design.
        the netlist at 56%, so the floorplan scales. Smaller wavelet engines
        and tree coder are needed to reach the budget.
      - Runs 002, 004 and 009 (instance counts); ``checks/cell_mix.tcl``.
+   * - R16
+     - In ``lift_l25_state`` four always blocks of a generate loop each assign
+       the whole ``slot`` register. Verilator simulates it, but synthesis
+       reports 512 conflicting drivers and resolves them to constants, so the
+       netlist differs from the RTL.
+     - serious
+     - Open: one always block, or four separate registers, for ``slot``.
+     - Gate-level simulation and equivalence (not run yet).

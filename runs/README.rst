@@ -129,6 +129,15 @@ marked.
      - not run
      - 15,734
      - 118,477
+   * - 011 CI of ``5b98e3f``, chains stitched twice
+     - placement
+     - +37.1
+     - 0
+     - -276.6
+     - 0
+     - not run
+     - n/a
+     - 118,477
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

@@ -10,7 +10,7 @@ AXI4-Stream. A byte-wide register ring on its own clock configures it. The
 block is one flat level, `harbinger_enc`, with eleven SRAM macros. It is not
 signed off.
 
-![Placed design, run 009](runs/009_placed.png)
+![Placed design, run 011](runs/011_placed.png)
 
 The documents are in `doc/`: the specification with the floorplan and the
 clocking (`doc/specification.rst`), the ports and registers
@@ -33,15 +33,15 @@ a first clock-tree trial after it.
 | Coverage | 90% of lines and branches | 99.1%, 99.0% | `signoff run --only coverage` |
 | Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
 | Model round trip | lossless | 80 of 80 frames, both revisions | `python3 model/check.py` |
-| Core clock at SS with 5% OCV, 30 ps | WNS within -50 ps at placement | +33.4 ps, TNS 0, with scan flops and clock gates | run 010 |
+| Core clock at SS with 5% OCV, 30 ps | WNS within -50 ps at placement | +37.1 ps, TNS 0, with scan flops and clock gates | run 011 |
 | Hold at FF | met after repair | ring_clk -76.2 ps, core_clk +19.0 ps after a first clock tree | run 008 |
-| Instances | about 50,000 | 118,477 placed | run 010 |
-| Utilization at the floorplan | 56% | 56.1% | run 010, `make check-floorplan` |
-| Core aspect ratio | 1.6:1 | 275.7 x 172.0 um | run 010 |
+| Instances | about 50,000 | 118,477 placed | run 011 |
+| Utilization at the floorplan | 56% | 56.1% | run 011, `make check-floorplan` |
+| Core aspect ratio | 1.6:1 | 275.7 x 172.0 um | run 011 |
 | Pin sides | pix west, cod east, ring south | pass | `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route | run 010 |
-| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 18,336 scan flops, shift passes | run 010, `make scan-shift` |
-| SLVT share | at most 35% | 5.9% | `checks/cell_mix.tcl` on run 009 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route | run 011 |
+| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 18,336 scan flops, shift passes | run 011, `make scan-shift` |
+| SLVT share | at most 35% | 5.8% | `checks/cell_mix.tcl` on run 011 |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
 
@@ -54,7 +54,7 @@ so six lanes are kept (run 004).
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, the instance count is more than twice the budget (review R15) |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, the instance count is more than twice the budget (review R15), and ``lift_l25_state`` synthesizes differently from its RTL (review R16) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: scan and coverage done, a first clock-tree trial (run 008); no routing, GDS, power or full sign-off yet, and no RTL freeze |
 
 ## Tools
