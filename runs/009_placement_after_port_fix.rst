@@ -55,4 +55,4 @@ check, which also rejected its bad input.
 Not yet in this run: scan flip-flops. The placed timing above has clock
 gates, 5% derates and the 30 ps setup uncertainty, but the flops are still
 plain DFFHQN cells, so the scan multiplexer's delay (about 18 ps on ASAP7) is
-not in it. The picture is ``009_placed.png``.
+not in it. Run 011 has the picture of the placed design with scan.
