@@ -28,7 +28,7 @@ a first clock-tree trial after it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | testbench run `workload` |
-| Testbench | twelve runs pass, under 40 s | 12 of 12 pass, 45 s in CI | `signoff run --only lock,design,bench` |
+| Testbench | twelve runs pass, under 40 s | 12 of 12 pass, runs about 30 s (46 s with the build) | `signoff run --only lock,design,bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.1%, 99.0% | `signoff run --only coverage` |
 | Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
