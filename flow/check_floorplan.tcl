@@ -276,7 +276,8 @@ if {$scan_flops == 0} {
         return [list port [$bterm getName]]
       }
     }
-    if {$depth < 8} {
+    # hold repair strings a dozen delay cells and more into a ring chain link
+    if {$depth < 64} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue

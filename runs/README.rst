@@ -138,6 +138,15 @@ marked.
      - not run
      - n/a
      - 118,477
+   * - 012 clock tree with scan
+     - clock tree
+     - +5.8
+     - 0
+     - -230.5
+     - 0
+     - not run
+     - n/a
+     - 137,003
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
