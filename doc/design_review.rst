@@ -164,5 +164,8 @@ Findings R12 and later were found by the project during design.
        reports 512 conflicting drivers and resolves them to constants, so the
        netlist differs from the RTL.
      - serious
-     - Open: one always block, or four separate registers, for ``slot``.
-     - Gate-level simulation and equivalence (not run yet).
+     - Fixed: ``slot`` is assigned in one always block. ``checks/lint.sh``
+       reads the RTL with both Yosys front ends and fails on any signal with
+       more than one driver, and on the old block it does.
+     - ``checks/lint.sh`` in CI. Gate-level simulation and equivalence are not
+       run yet.

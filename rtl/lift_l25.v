@@ -77,7 +77,7 @@ module lift_l25 (
     end
   endfunction
 
-  function low_kind;
+  function automatic low_kind;
     input [2:0] kind;
     begin
       low_kind = kind == KIND_ZERO || kind == KIND_TWO || kind == KIND_EVEN || kind == KIND_FLUSH_LOW;

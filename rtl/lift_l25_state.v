@@ -224,23 +224,24 @@ module lift_l25_state #(
       carry <= back_value;
   end
 
-  genvar l;
-  generate
-    for (l = 0; l < 4; l = l + 1) begin : lanes
-      always @(posedge clk) begin
-        if (load_now) begin
-          if (l == 0 && back)
-            slot[31:0] <= back_value;
-          else if (l == 0 && carry_valid)
-            slot[31:0] <= carry;
-          else
-            slot[l * 32 +: 32] <= read_data[l * 32 +: 32];
-        end else if (back_to_slot && back_lane == l) begin
-          slot[l * 32 +: 32] <= back_value;
-        end
-      end
+  always @(posedge clk) begin
+    if (load_now) begin
+      slot[127:32] <= read_data[127:32];
+      if (back)
+        slot[31:0] <= back_value;
+      else if (carry_valid)
+        slot[31:0] <= carry;
+      else
+        slot[31:0] <= read_data[31:0];
+    end else if (back_to_slot) begin
+      case (back_lane)
+        2'd0: slot[31:0] <= back_value;
+        2'd1: slot[63:32] <= back_value;
+        2'd2: slot[95:64] <= back_value;
+        default: slot[127:96] <= back_value;
+      endcase
     end
-  endgenerate
+  end
 
   // extra bits: a 64-column shift register, read out in even-row passes, filled in odd-row passes
   wire extra_in = back && back_write;

@@ -69,14 +69,14 @@ module regs #(
 
   // handshake
   // in reset, and while the ring is in reset, the toggle follows the ring's
-  // without running the command. A command caught by the core's own reset is
-  // answered not-ready through the normal response path.
+  // without running the command. Reset never clears it, so a core reset
+  // shorter than a ring cycle replays nothing. A command caught by the core's
+  // own reset is answered not-ready through the normal response path.
   always @(posedge clk) begin
     if (reset) begin
-      if (command_pending) begin
-        toggle <= command_toggle_sync;
+      toggle <= command_toggle_sync;
+      if (command_pending)
         response <= {STATUS_NOT_READY, command_value};
-      end
     end else if (ring_in_reset_sync) begin
       toggle <= command_toggle_sync;
     end else if (command_pending) begin
