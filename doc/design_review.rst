@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below has a failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Findings R12 and later were found by the project during design.
+Findings R12 to R16 were found by the project during design. A second
+review of the plan gave six cases: two had already been found as R12 and R13,
+and the other four are R17 to R20.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,59 @@ Findings R12 and later were found by the project during design.
        more than one driver, and on the old block it does.
      - ``checks/lint.sh`` in CI. Gate-level simulation and equivalence are not
        run yet.
+   * - R17
+     - In revision 1, a level-1 group with top half (5, 0) and bottom half
+       (0, 0) has m_top = 3, m_bot = 0 and m_P = 3. Marking the bottom half
+       because its own level is zero drops the codes of m_P - m_top and
+       m_P - m_bot, which the decoder expects from m_P, and the rest of the
+       segment is misread.
+     - serious
+     - A top half is marked when m_top is 0 and a bottom half only when m_P
+       is 0. The bottom half of a root group is never marked, because no
+       parent flag announces it.
+     - Directed round trips ``one_group`` and ``zero_bottom`` in
+       ``python3 model/check.py``. Revision 1 is not built in the RTL yet: it
+       comes as the ECO, whose testbench takes both cases.
+   * - R18
+     - After a completed write both command toggles are 1. A core reset
+       shorter than a ``ring_clk`` cycle that cleared the core's toggles would
+       go unseen by the ring node, and the core would then run the held write
+       again and send a response that nobody asked for.
+     - serious
+     - The core's toggle is never cleared by its reset. It follows the ring
+       node's toggle in every reset cycle, so a reset of any length leaves
+       both toggles equal.
+     - Testbench run ``core_reset``: core resets of 8 ns and 15 ns between
+       two ``ring_clk`` edges after a write, then ``CONFIG`` reads its reset
+       value and no packet comes out unasked.
+   * - R19
+     - A segment holds 85 records, and every lane's code and the raw stream
+       were padded to a 64-bit chunk at its end and closed by two trailer
+       words. A flat image cost 9.06 bits per pixel and a textured one 24.1,
+       of which 4.1 to 5.4 were padding and 2.1 trailers.
+     - serious
+     - Lanes without bins write nothing, and a lane is terminated with two
+       bits. Full 60-bit pieces go out as chunks, and each stream's short
+       tail goes, after the Exp-Golomb code of its length, into one side
+       stream per frame, so nothing is padded per segment. A flat image now
+       costs 0.15 bits per pixel and the textured one 18.2. The models still
+       restart at every segment, because the decoder meets the segments in
+       reverse order. That costs 11.8% of the coded bits of the textured
+       input and 25.7% of a smooth one, and is left as it is.
+     - ``python3 model/efficiency.py``; round trips in
+       ``python3 model/check.py``; every testbench run compares the new
+       format.
+   * - R20
+     - The ring has no ready signal. A response that a node starts to send
+       can meet the next command, and a node in reset cannot refuse bytes. A
+       reset that ends in the middle of a packet could let a data byte be
+       taken for a header and cause a false write.
+     - moderate
+     - One packet is in flight on the ring at a time, so the master waits for
+       each response and times out a lost one. A packet that meets a busy node
+       is dropped, bytes are dropped while the ring domain is in reset, and a
+       packet is six consecutive valid bytes, so the rest of a cut packet is
+       dropped. The plan's ring ports are kept.
+     - Testbench runs ``ring_reset`` and ``registers``: a reset released in
+       the middle of a write whose data bytes form a valid command, and a
+       packet sent while the node holds a response.

@@ -200,10 +200,12 @@ and ``cod_tlast`` are held while ``cod_tvalid`` is high and ``cod_tready`` is
 low. ``cod_tvalid`` is low while the core is in reset. The word format is
 given in :doc:`bitstream`.
 
-Within a segment the order of the chunk words of different lanes and of the
-raw stream is free: it depends on the lanes' progress and on back pressure. The
-words of one lane, or of the raw stream, come in their stream order. Segments,
-their trailers and the frame trailer come in a fixed order.
+Within a frame the order of the words of different tags (lanes, raw stream
+and side stream) is free, because it depends on the lanes' progress and on
+back pressure. The words of one tag come in their stream order. Every word of
+a frame comes before its frame trailer, and no word of the next frame does,
+but a lane's chunk of one segment can come before the side chunk that holds
+the previous segment's tails.
 
 Register ring
 -------------
@@ -235,7 +237,21 @@ count zero is executed by this node and replaced by its response. The two
 encoders of the SoC are therefore addressed by hop count and need no strap.
 One packet may be in flight on a ring at a time. A packet that arrives while
 the node still holds one is dropped, so the master must wait for each response
-before sending the next packet.
+before sending the next packet. Waiting also leaves at least one idle cycle
+between packets at every node, which the framing needs: a packet is six
+consecutive valid bytes, and bytes that end before the sixth are dropped as a
+partial packet.
+
+Bytes that arrive while the ring domain is in reset are dropped and not
+forwarded. When the reset ends in the middle of a packet, the rest of that
+packet is shorter than six bytes and is dropped as well, so a data byte is
+never taken for a header. A packet lost this way, or one that passes a node in
+reset, gets no response, so the master must time out a command and may then
+send it again. A node that passes a packet on sends its first byte two cycles
+after the packet's last byte arrived, and the addressed node starts its
+response at most six cycles after the command's last byte (testbench figure
+``ring_response_cycles``), so twelve cycles for each node on the ring bound
+the wait.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +338,11 @@ cycles after it rises.
    * - both
      - as above
      - as above
+
+The core's command toggle is never cleared by its reset. It follows the ring
+node's toggle in every reset cycle, so a core reset of any length, including
+one shorter than a ``ring_clk`` cycle that the ring domain never sees, neither
+replays the last command nor sends a response that was not asked for.
 
 The first frame after a core reset starts with the next pixel accepted. A
 command that the ring node received before the core reset and had not yet

@@ -214,8 +214,13 @@ one cycle and is not pipelined. The low register, the carry resolution and the
 bit output follow in later stages.
 
 The packer emits the coded and raw bits in 64-bit words that each carry a
-4-bit tag (lane, raw or trailer) and 60 bits of payload. A segment ends with
-two trailer words, and a frame with a frame trailer.
+4-bit tag and 60 bits of payload. Every full 60-bit piece of a lane or of the
+raw stream leaves as a chunk word of its tag. At each segment end the packer
+appends, for the lanes in turn and then the raw stream, the stream's bit
+count in the segment and its last partial piece to the side stream (tag 9),
+so nothing is padded per segment. A lane whose last piece waits for its turn
+is held. A frame ends with its last side chunk, padded with zeros, and the
+frame trailer.
 
 Sizes and margins
 -----------------

@@ -11,8 +11,8 @@ import numpy as np
 
 import bounds
 from encoder import encode_frame
-from pixels import split_frames, transfers_for_image, write_pix
-from wavelet import WIDTH
+from pixels import inverse_rct, split_frames, transfers_for_image, write_pix
+from wavelet import LEVELS, WIDTH, forward, inverse
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -113,6 +113,27 @@ def histories():
     return gray(2048 + luma)
 
 
+def alternating(rows=128):
+    # in every component and band of levels 1 to 4, even group rows carry
+    # coefficients one bit longer than their subtree, odd group rows none, so
+    # each group row's m_P differs from the next row's m_top
+    planes = []
+    for component in range(3):
+        bands = forward(np.zeros((rows, WIDTH), dtype=np.int64), rows)
+        for (level, band), array in bands.items():
+            if level == LEVELS:
+                continue
+            noise = hash_noise((2,) + array.shape, 30 + 4 * component + band)
+            magnitude = (1 << level) + noise[0] % (1 << level)
+            signed = np.where(noise[1] & 1, -magnitude, magnitude)
+            even = (np.arange(array.shape[0]) // 2) % 2 == 0
+            array[even] = signed[even]
+        planes.append(inverse(bands, rows, rows))
+    pixels = inverse_rct(*planes)
+    assert 0 <= pixels.min() and pixels.max() <= 4095
+    return pixels
+
+
 def short_line_transfers():
     pixels = textured(64, 11)
     words = transfers_for_image(pixels).reshape(64, WIDTH)
@@ -158,6 +179,10 @@ def cases():
                short_frame_transfers)
     yield Case("tall", "One 128-row frame coded with STRIPE_ROWS = 128.",
                lambda: transfers_for_image(textured(128, 4)), stripe_rows=128)
+    yield Case("alternating", "One 128-row frame coded with STRIPE_ROWS = 128, built from coefficients: at levels 1 "
+               "to 4 every other group row has no coefficients of its own and the rows between have coefficients one "
+               "bit longer than their subtree, so every m_P differs from the next group row's m_top.",
+               lambda: transfers_for_image(alternating()), stripe_rows=128)
     yield Case("zerotree", "Revision 1, one 64-row gray frame (Cb = Cr = 0) with textured luma.",
                lambda: transfers_for_image(gray(textured(64, 5)[..., 1])), revision=1)
 
@@ -188,10 +213,11 @@ def readme(rows):
         "",
         "* ``NAME.pix``: one pixel transfer per line, 10 hex digits,",
         "  {2'b00, eof, eol, R[11:0], G[11:0], B[11:0]}.",
-        "* ``NAME.exp``: the expected coded words, 16 hex digits per line. Within a",
-        "  segment the chunks are grouped by tag (lane 0 to LANES-1, then the raw tag 8),",
-        "  each tag's chunks in stream order, followed by trailers A and B. The frame",
-        "  trailer follows the last segment of a frame.",
+        "* ``NAME.exp``: the expected coded words, 16 hex digits per line. Each",
+        "  segment gives its lane chunks by tag (lane 0 to LANES-1), then its raw chunks",
+        "  (tag 8), then the side chunks (tag 9) it completes. The last side chunk and",
+        "  the frame trailer end a frame. Only the order of the words within one tag",
+        "  and the frame trailer's place are binding on a design.",
         "* ``NAME.cfg``: one setting per line (stripe_rows, lanes, revision, frames,",
         "  pixels, words).",
         "",

@@ -21,13 +21,15 @@ import tables
 from encoder import component_records, encode_frame
 from order import production_order
 from pixels import Frame, rct, read_pix, split_frames, transfers_for_image
+from records import mqd_maps
 from stream import stream_records
-from wavelet import LEVELS, LL, WIDTH, Exact, Transform, forward, forward_direct, inverse, level_rows, level_width
+from wavelet import HH, HL, LEVELS, LH, LL, WIDTH, Exact, Transform, forward, forward_direct, inverse, level_rows, level_width
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.join(HERE, "..")
 WORKERS = 4
 INPUTS = ("random", "smooth", "extreme", "padded")
+GROUP_INPUTS = ("one_group", "zero_bottom")
 
 
 # inputs
@@ -45,8 +47,30 @@ def extreme_image():
     return cases.extremes()
 
 
+def coefficient_frame(stripe_rows, values):
+    # gray frame whose luma coefficients are zero except for the given ones
+    bands = forward(np.zeros((stripe_rows, WIDTH), dtype=np.int64), stripe_rows)
+    for (level, band, row, column), value in values.items():
+        bands[(level, band)][row, column] = value
+    luma = inverse(bands, stripe_rows, stripe_rows)
+    pixels = np.stack((luma + 2048,) * 3, axis=-1)
+    assert 0 <= pixels.min() and pixels.max() <= 4095
+    return Frame(pixels, stripe_rows, False, False, stripe_rows)
+
+
+# level 1 HH group (row 5, column 100): top half (5, 0), bottom half (0, 0)
+ONE_GROUP = {(1, HH, 10, 200): 5}
+# level 5 LH group (row 0, column 3): top half (-9, 0) with a level-4 child
+# under member 1, bottom half and its subtree zero
+ZERO_BOTTOM = {(5, LH, 0, 6): -9, (4, LH, 0, 14): 3}
+
+
 @functools.lru_cache(maxsize=None)
 def make_frame(name, stripe_rows):
+    if name == "one_group":
+        return coefficient_frame(stripe_rows, ONE_GROUP)
+    if name == "zero_bottom":
+        return coefficient_frame(stripe_rows, ZERO_BOTTOM)
     if name == "random":
         pixels = cases.hash_noise((stripe_rows, WIDTH, 3), 99) % 4096
         return Frame(pixels, stripe_rows, False, False, stripe_rows)
@@ -70,23 +94,22 @@ def frame_records(name, stripe_rows, revision):
 
 
 def interleave(words, seed):
-    # any order of tags within a segment, each tag's chunks in stream order
+    # any order of tags within a frame, each tag's words in stream order
     generator = random.Random(seed)
     out = []
     queues = {}
     for word in words:
         tag = word >> 60
-        if tag <= 8:
+        if tag != 0xF:
             queues.setdefault(tag, []).append(word)
             continue
-        if tag == 0xE:
-            pending = [list(reversed(queue)) for queue in queues.values()]
-            while pending:
-                queue = generator.choice(pending)
-                out.append(queue.pop())
-                if not queue:
-                    pending.remove(queue)
-            queues = {}
+        pending = [list(reversed(queue)) for queue in queues.values()]
+        while pending:
+            queue = generator.choice(pending)
+            out.append(queue.pop())
+            if not queue:
+                pending.remove(queue)
+        queues = {}
         out.append(word)
     return out
 
@@ -102,9 +125,11 @@ def task_round_trip(name, stripe_rows, lanes, revision, inject):
     stream = interleave(words, zlib.crc32(f"{name} {stripe_rows} {lanes} {revision}".encode()))
     saved = decoder.RANGE_TABLE
     if inject == "stream":
-        # flip the first payload bit of a lane chunk in the middle of the frame
-        index = next(i for i in range(len(stream) // 2, len(stream)) if stream[i] >> 60 < lanes)
-        stream[index] ^= 1 << 59
+        # flip the first payload bit of the middle lane chunk, or of the middle
+        # side chunk where every lane fits in the side stream
+        chunks = [i for i, word in enumerate(stream) if word >> 60 < lanes]
+        chunks = chunks or [i for i, word in enumerate(stream) if word >> 60 == 9]
+        stream[chunks[len(chunks) // 2]] ^= 1 << 59
     if inject == "table":
         decoder.RANGE_TABLE = list(saved)
         decoder.RANGE_TABLE[4 * 10 + 2] += 1
@@ -224,6 +249,54 @@ def task_stream(stripe_rows, stripes):
     return stripe_rows, stripes, problems
 
 
+def overtaking(frame):
+    # per level 1 to 4: share of LH and HH parent positions whose m_P differs
+    # from the m_top that the next group row of the level writes in the same columns
+    maps = [mqd_maps(forward(plane, frame.stripe_rows)) for plane in rct(frame.pixels)]
+    shares = []
+    for level in range(1, LEVELS):
+        differ = total = 0
+        for component in maps:
+            for band in (LH, HH):
+                parent = component[(level, band)]["parent"][:-1]
+                top = component[(level, band)]["half"][2::2]
+                differ += int((parent != top).sum())
+                total += parent.size
+        shares.append(differ / total)
+    return shares
+
+
+def task_overtaking(case_name):
+    case = next(c for c in cases.cases() if c.name == case_name)
+    frames = split_frames(case.transfers, case.stripe_rows)
+    return case_name, [overtaking(frame) for frame in frames]
+
+
+def task_stream_faults():
+    # the decoder must reject or misdecode a damaged frame, never return its pixels
+    frame = make_frame("smooth", 64)
+    words = encode_frame(frame, 6, 0)
+    side = [i for i, word in enumerate(words) if word >> 60 == 9]
+    lane = [i for i, word in enumerate(words) if word >> 60 < 6]
+    faults = {
+        "last side chunk dropped": words[:side[-1]] + words[side[-1] + 1:],
+        "zero side chunk added": words[:-1] + [9 << 60] + words[-1:],
+        "first length code changed": words[:side[0]] + [words[side[0]] ^ (1 << 59)] + words[side[0] + 1:],
+        "lane chunk dropped": words[:lane[0]] + words[lane[0] + 1:],
+        "chunk of lane 6 added": words[:-1] + [6 << 60] + words[-1:],
+        "reserved tag 0xe added": words[:-1] + [0xE << 60] + words[-1:],
+    }
+    problems = []
+    for name, damaged in faults.items():
+        try:
+            decoded = decoder.decode_stream(damaged)
+        except decoder.StreamError:
+            continue
+        if len(decoded) == 1 and np.array_equal(decoded[0].pixels, frame.pixels):
+            problems.append(f"{name}: decoded without an error")
+    return len(faults), problems
+
+
 # checks in the main process
 
 class Report:
@@ -288,6 +361,24 @@ def check_order(report):
         report.check(late_parents == 0, f"{label}: {late_parents} parent records produced before a child group")
 
 
+def check_groups(report):
+    # the directed frames hold exactly the intended groups
+    for stripe_rows in (64, 128):
+        planes = rct(make_frame("one_group", stripe_rows).pixels)
+        report.check(not planes[1].any() and not planes[2].any(), "one_group: chroma not zero")
+        maps = mqd_maps(forward(planes[0], stripe_rows))
+        fields = maps[(1, HH)]
+        report.check(fields["half"][10, 100] == 3 and fields["half"][11, 100] == 0 and fields["parent"][5, 100] == 3,
+                     f"one_group {stripe_rows}: m_top, m_bot, m_P not 3, 0, 3")
+        others = sum(int(np.count_nonzero(maps[(1, band)]["half"])) for band in (HL, LH, HH))
+        report.check(others == 1, f"one_group {stripe_rows}: {others} nonzero half-groups at level 1")
+
+        planes = rct(make_frame("zero_bottom", stripe_rows).pixels)
+        fields = mqd_maps(forward(planes[0], stripe_rows))[(5, LH)]
+        report.check(fields["half"][0, 3] == 4 and fields["half"][1, 3] == 0 and fields["member"][0, 7] == 2,
+                     f"zero_bottom {stripe_rows}: level 5 group not top 4 with member 2, bottom 0")
+
+
 def print_bounds(lines, elapsed):
     print(f"\nworst-case values ({elapsed:.1f} s), proven for every input, seen on concrete inputs")
     bounds.print_table(lines)
@@ -304,16 +395,17 @@ def main():
     check_table(report)
     check_transform(report)
     check_order(report)
-    print(f"tables, lifting and record order checked ({time.time() - begin:.1f} s)")
+    check_groups(report)
+    print(f"tables, lifting, record order and directed groups checked ({time.time() - begin:.1f} s)")
 
     trips = []
-    for name in INPUTS:
+    for name in INPUTS + GROUP_INPUTS:
         for stripe_rows in (64, 128):
             for lanes in range(4, 9):
                 for revision in (0, 1):
                     trips.append((name, stripe_rows, lanes, revision, arguments.inject))
     if arguments.quick or arguments.inject:
-        trips = [t for t in trips if t[0] == "smooth" and t[1] == 64 and t[2] in (4, 6)]
+        trips = [t for t in trips if t[0] in ("smooth",) + GROUP_INPUTS and t[1] == 64 and t[2] in (4, 6)]
 
     with multiprocessing.Pool(WORKERS) as pool:
         pending_bounds = None if arguments.quick or arguments.inject else pool.apply_async(task_bounds)
@@ -324,6 +416,8 @@ def main():
         pending_counts = [pool.apply_async(task_counts, (name, revision))
                           for name in ("textured", "random", "extreme") for revision in (0, 1)] if full else []
         pending_cases = [pool.apply_async(task_case, (case.name,)) for case in cases.cases()] if full else []
+        pending_overtaking = [pool.apply_async(task_overtaking, (name,)) for name in ("tall", "alternating")] if full else []
+        pending_faults = pool.apply_async(task_stream_faults)
 
         print("\nround trips (encode s, decode s, words)")
         for pending in pending_trips:
@@ -331,6 +425,11 @@ def main():
             status = "ok" if problem is None else "FAIL " + problem
             print(f"  {label}: {encode_time:5.2f} {decode_time:5.2f} {words:6d} {status}")
             report.check(problem is None, f"round trip {label}: {problem}")
+
+        count, problems = pending_faults.get()
+        for problem in problems:
+            report.check(False, f"damaged stream: {problem}")
+        print(f"{count - len(problems)} of {count} damaged streams caught")
 
         for pending in pending_streams:
             stripe_rows, stripes, problems = pending.get()
@@ -376,6 +475,14 @@ def main():
                 report.check(figures["bins_per_record_max"] <= limit, f"{name} rev {revision}: more than {limit} bins in a record")
                 if revision == 0:
                     report.check(figures["bins_per_pixel"] <= 7.5, f"{name}: more than 7.5 modeled bins per pixel")
+
+            print("\nLH and HH parent positions whose m_P differs from the next group row's m_top, levels 1 to 4")
+            for pending in pending_overtaking:
+                name, frames = pending.get()
+                for shares in frames:
+                    print(f"  {name:12} " + " ".join(f"{100 * share:5.1f}%" for share in shares))
+                    if name == "alternating":
+                        report.check(min(shares) > 0.5, f"alternating: a level below 50% ({shares})")
 
             print("\ntest cases")
             for pending in pending_cases:

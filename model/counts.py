@@ -23,7 +23,7 @@ def frame_counts(frame, lanes=6, revision=0):
     trigger = order[:, 4]
     record_bins = np.stack([stats.bins_by_record(c) for c in range(COMPONENTS)])
     row_bins = np.bincount(trigger, weights=record_bins.sum(axis=0), minlength=rows + 10)
-    lane_bins = np.array([lane for _, _, lane, _, _ in stats.segments])
+    lane_bins = np.array([segment.lane_bins for segment in stats.segments])
     return {
         "words": len(words),
         "bins_per_record_max": int(record_bins.max()),
@@ -35,7 +35,7 @@ def frame_counts(frame, lanes=6, revision=0):
         "lane_bins_max": int(lane_bins.max()),
         "lane_bins_mean": float(lane_bins.mean()),
         "segment_bins_max": int(lane_bins.sum(axis=1).max()),
-        "raw_bits_per_pixel": float(sum(raw for _, _, _, raw, _ in stats.segments) / (rows * WIDTH)),
+        "raw_bits_per_pixel": float(sum(segment.stream_bits[-1] for segment in stats.segments) / (rows * WIDTH)),
     }
 
 

@@ -1,9 +1,9 @@
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
-from entropy import CHUNK_BITS, FRAME_TRAILER, NEXT_LPS, NEXT_MPS, RANGE_TABLE, RAW_TAG, TRAILER_A, TRAILER_B
+from entropy import CHUNK_BITS, FRAME_TRAILER, NEXT_LPS, NEXT_MPS, RANGE_TABLE, RAW_TAG, SIDE_TAG
 from order import production_order
 from pixels import inverse_rct
 from records import REGION
@@ -14,16 +14,6 @@ COMPONENTS = 3
 
 class StreamError(Exception):
     pass
-
-
-@dataclass
-class Segment:
-    chunks: dict = field(default_factory=dict)
-    component: int = 0
-    records: int = 0
-    words: int = 0
-    raw_last: int = 0
-    lane_last: list = field(default_factory=list)
 
 
 @dataclass
@@ -39,60 +29,51 @@ class DecodedFrame:
 
 
 def split_stream(words):
-    # frames of (segments, frame trailer); chunks of a tag keep their order
+    # frames of (words per tag, frame trailer); the words of a tag keep their order
     frames = []
-    segments = []
-    current = Segment()
-    count = 0
-    expect_b = False
+    streams = {}
     for word in words:
         tag = word >> 60
         payload = word & ((1 << 60) - 1)
-        count += 1
-        if expect_b:
-            if tag != TRAILER_B:
-                raise StreamError("trailer A without trailer B")
-            current.lane_last = [(payload >> (54 - 6 * lane)) & 63 for lane in range(8)]
-            if payload & ((1 << 12) - 1):
-                raise StreamError("trailer B spare bits set")
-            if current.words != count:
-                raise StreamError(f"segment word count {current.words}, seen {count}")
-            segments.append(current)
-            current = Segment()
-            count = 0
-            expect_b = False
-        elif tag <= RAW_TAG:
-            current.chunks.setdefault(tag, []).append(payload)
-        elif tag == TRAILER_A:
-            current.component = (payload >> 58) & 3
-            current.records = (payload >> 51) & 127
-            current.words = (payload >> 39) & 4095
-            current.raw_last = (payload >> 33) & 63
-            if payload & ((1 << 33) - 1):
-                raise StreamError("trailer A spare bits set")
-            expect_b = True
+        if tag <= SIDE_TAG:
+            streams.setdefault(tag, []).append(payload)
         elif tag == FRAME_TRAILER:
-            if count != 1:
-                raise StreamError("frame trailer inside a segment")
-            frames.append((segments, payload))
-            segments = []
-            count = 0
+            frames.append((streams, payload))
+            streams = {}
         else:
             raise StreamError(f"unknown tag {tag:x}")
-    if count or expect_b or segments:
+    if streams:
         raise StreamError("stream ends inside a frame")
     return frames
 
 
-def stream_bits(chunks, last):
-    if not chunks:
-        return ""
-    if not 1 <= last <= CHUNK_BITS:
-        raise StreamError(f"last chunk holds {last} bits")
-    bits = "".join(format(chunk, "060b") for chunk in chunks)
-    if int(bits[len(bits) - CHUNK_BITS + last:] or "0", 2):
-        raise StreamError("chunk padding is not zero")
-    return bits[:len(bits) - CHUNK_BITS + last]
+class SideReader:
+    def __init__(self, chunks):
+        self.bits = "".join(format(chunk, "060b") for chunk in chunks)
+        self.position = 0
+
+    def read(self, width):
+        end = self.position + width
+        if end > len(self.bits):
+            raise StreamError("side stream exhausted")
+        text = self.bits[self.position:end]
+        self.position = end
+        return text
+
+    def length(self):
+        zeros = 0
+        while self.read(1) == "0":
+            zeros += 1
+            if zeros > 20:
+                raise StreamError("length code too long")
+        return int("1" + self.read(zeros), 2) - 1
+
+    def finish(self):
+        if not self.bits:
+            raise StreamError("frame without side chunks")
+        rest = self.bits[self.position:]
+        if len(rest) >= CHUNK_BITS or "1" in rest:
+            raise StreamError(f"{len(rest)} side bits left over")
 
 
 class LaneDecoder:
@@ -103,8 +84,12 @@ class LaneDecoder:
         self.span = 510
         self.state = [0] * 30
         self.mps = [0] * 30
+        self.bins = 0
 
     def bin(self, context):
+        if not self.bits:
+            raise StreamError("bin from a lane without bits")
+        self.bins += 1
         s = self.state[context]
         r = RANGE_TABLE[(s << 2) | ((self.span >> 6) & 3)]
         span = self.span - r
@@ -132,11 +117,12 @@ class LaneDecoder:
         return value
 
     def finish(self):
-        # the termination must decode as 1 and end exactly at the last coded bit
-        if self.offset < self.span - 2:
-            raise StreamError("lane termination not found")
-        if self.position != len(self.bits):
-            raise StreamError(f"lane ends at bit {self.position} of {len(self.bits)}")
+        # a terminated lane leaves the offset below 256 and the 9-bit window
+        # ending 8 bits past the lane's last bit
+        if self.bits and not self.bins:
+            raise StreamError("lane bits without bins")
+        if self.bins and (self.offset >= 256 or self.position != len(self.bits) + 8):
+            raise StreamError(f"lane termination not found (offset {self.offset}, bit {self.position} of {len(self.bits)})")
 
 
 class RawReader:
@@ -237,7 +223,33 @@ class ComponentDecoder:
         self.decoded.add((level, band, row, j))
 
 
-def decode_frame(segments, trailer):
+def segment_streams(streams, lanes, segments):
+    # every segment's stream bits, lanes then raw, in production order
+    if any(lanes <= tag < RAW_TAG for tag in streams):
+        raise StreamError("chunk tag beyond LANES")
+    side = SideReader(streams.get(SIDE_TAG, []))
+    taken = [0] * (lanes + 1)
+    result = []
+    for _ in range(segments):
+        bits = []
+        for stream in range(lanes + 1):
+            n = side.length()
+            chunks = streams.get(RAW_TAG if stream == lanes else stream, [])
+            first = taken[stream]
+            taken[stream] += n // CHUNK_BITS
+            if taken[stream] > len(chunks):
+                raise StreamError(f"stream {stream} runs out of chunks")
+            full = "".join(format(chunk, "060b") for chunk in chunks[first:taken[stream]])
+            bits.append(full + side.read(n % CHUNK_BITS))
+        result.append(bits)
+    side.finish()
+    for stream, count in enumerate(taken):
+        if count != len(streams.get(RAW_TAG if stream == lanes else stream, [])):
+            raise StreamError(f"stream {stream} has chunks left over")
+    return result
+
+
+def decode_frame(streams, trailer):
     rows = (trailer >> 40) & 0xFFFFF
     revision = (trailer >> 36) & 15
     lanes = (trailer >> 32) & 15
@@ -254,8 +266,7 @@ def decode_frame(segments, trailer):
     order = production_order(stripes, stripe_rows)[:, :4].tolist()
     total = len(order)
     regions = -(-total // REGION)
-    if len(segments) != COMPONENTS * regions:
-        raise StreamError(f"{len(segments)} segments, expected {COMPONENTS * regions}")
+    segments = segment_streams(streams, lanes, COMPONENTS * regions)
 
     decoders = [ComponentDecoder(stripes, stripe_rows, revision) for _ in range(COMPONENTS)]
     # segments of a component are decoded from the frame's end backwards
@@ -263,21 +274,9 @@ def decode_frame(segments, trailer):
         start = region * REGION
         count = min(REGION, total - start)
         for component in range(COMPONENTS):
-            segment = segments[region * COMPONENTS + component]
-            if segment.component != component or segment.records != count:
-                raise StreamError(f"segment {region}/{component}: component {segment.component}, records {segment.records}")
-            if any(tag >= lanes and tag != RAW_TAG for tag in segment.chunks):
-                raise StreamError("chunk tag beyond LANES")
-            if any(segment.lane_last[lane] for lane in range(lanes, 8)):
-                raise StreamError("trailer B bits for an absent lane")
-            if (RAW_TAG in segment.chunks) != (segment.raw_last != 0):
-                raise StreamError("raw bits and raw chunks disagree")
-            lane_decoders = [
-                LaneDecoder(stream_bits(segment.chunks.get(lane, []), segment.lane_last[lane])) for lane in range(lanes)
-            ]
-            if any(not lane.bits for lane in lane_decoders):
-                raise StreamError("lane without chunks")
-            raw = RawReader(stream_bits(segment.chunks.get(RAW_TAG, []), segment.raw_last))
+            bits = segments[region * COMPONENTS + component]
+            lane_decoders = [LaneDecoder(lane_bits) for lane_bits in bits[:lanes]]
+            raw = RawReader(bits[lanes])
             decoder = decoders[component]
             for k in range(count):
                 level, band, row, j = order[start + count - 1 - k]

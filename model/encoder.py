@@ -1,8 +1,9 @@
 import sys
+from dataclasses import dataclass
 
 import numpy as np
 
-from entropy import code_segment, frame_trailer
+from entropy import SideStream, code_segment, frame_trailer
 from order import production_order
 from pixels import read_pix, rct, split_frames
 from records import REGION, record_words
@@ -11,15 +12,30 @@ from wavelet import forward
 COMPONENTS = 3
 
 
-class Stats:
-    def __init__(self):
-        self.segments = []          # (component, records, modeled bins per lane, raw bits, words)
-        self.record_bins = [[], [], []]
+@dataclass
+class SegmentStats:
+    component: int
+    records: int
+    lane_bins: list         # modeled bins per lane
+    stream_bits: list       # n_s of the lanes, then of the raw stream
+    length_bits: int        # Exp-Golomb codes of the n_s
+    chunk_words: int        # lane and raw chunks
 
-    def segment(self, component, record_bins, lane_bins, raw_bits, words):
-        self.segments.append((component, len(record_bins), lane_bins, raw_bits, words))
+
+class Stats:
+    def __init__(self, keep_bins=False):
+        self.segments = []
+        self.record_bins = [[], [], []]
+        self.bins = [] if keep_bins else None
+
+    def segment(self, component, record_bins, lane_bins, stream_bits, length_bits, chunk_words):
+        self.segments.append(
+            SegmentStats(component, len(record_bins), [len(b) for b in lane_bins], stream_bits, length_bits, chunk_words)
+        )
         # drained order is the reverse of production order
         self.record_bins[component].append(record_bins[::-1])
+        if self.bins is not None:
+            self.bins.append(lane_bins)
 
     def bins_by_record(self, component):
         return np.concatenate([np.array(b, dtype=np.int64) for b in self.record_bins[component]])
@@ -37,10 +53,12 @@ def encode_frame(frame, lanes=6, revision=0, stats=None, records=None):
         order, records = component_records(frame, revision)
     total = len(records[0])
     words = []
+    side = SideStream()
     for start in range(0, total, REGION):
         for component in range(COMPONENTS):
             region = records[component][start:start + REGION].tolist()
-            words += code_segment(component, region[::-1], lanes, revision, stats)
+            words += code_segment(component, region[::-1], lanes, revision, side, stats)
+    words += side.flush()
     words.append(
         frame_trailer(
             frame.pixels.shape[0], revision, lanes, frame.line_error, frame.frame_error, frame.stripe_rows

@@ -3,8 +3,7 @@ import tables
 CONTEXTS = 30
 CHUNK_BITS = 60
 RAW_TAG = 8
-TRAILER_A = 0xE
-TRAILER_B = 0xD
+SIDE_TAG = 9
 FRAME_TRAILER = 0xF
 
 RANGE_TABLE = [tables.RANGE_LPS[s][q] for s in range(tables.STATES) for q in range(4)]
@@ -66,6 +65,8 @@ def binarize(word, revision, modeled, raw):
 
 
 def encode_lane(bins):
+    if not bins:
+        return ""
     state = [0] * CONTEXTS
     mps = [0] * CONTEXTS
     low = 0
@@ -77,54 +78,46 @@ def encode_lane(bins):
     next_lps = NEXT_LPS
     next_mps = NEXT_MPS
 
-    for item in bins + [None]:
-        if item is None:
-            # termination, also for a lane without bins
-            span -= 2
-            low += span
-            span = 2
+    def put(bit):
+        nonlocal first, outstanding
+        if first:
+            first = False
         else:
-            context = item >> 1
-            s = state[context]
-            r = table[(s << 2) | ((span >> 6) & 3)]
-            span -= r
-            if (item & 1) != mps[context]:
-                low += span
-                span = r
-                if s == 0:
-                    mps[context] ^= 1
-                state[context] = next_lps[s]
-            else:
-                state[context] = next_mps[s]
+            out.append(48 + bit)
+        if outstanding:
+            out.extend(bytes([49 - bit]) * outstanding)
+            outstanding = 0
+
+    for item in bins:
+        context = item >> 1
+        s = state[context]
+        r = table[(s << 2) | ((span >> 6) & 3)]
+        span -= r
+        if (item & 1) != mps[context]:
+            low += span
+            span = r
+            if s == 0:
+                mps[context] ^= 1
+            state[context] = next_lps[s]
+        else:
+            state[context] = next_mps[s]
         while span < 256:
             if low < 256:
-                bit = 0
+                put(0)
             elif low >= 512:
                 low -= 512
-                bit = 1
+                put(1)
             else:
                 low -= 256
                 outstanding += 1
-                span <<= 1
-                low <<= 1
-                continue
-            if first:
-                first = False
-            else:
-                out.append(48 + bit)
-            if outstanding:
-                out.extend(bytes([49 - bit]) * outstanding)
-                outstanding = 0
             span <<= 1
             low <<= 1
 
-    bit = (low >> 9) & 1
-    if not first:
-        out.append(48 + bit)
-    if outstanding:
-        out.extend(bytes([49 - bit]) * outstanding)
-    out.append(48 + ((low >> 8) & 1))
-    out.append(49)
+    # two bits name the multiple of 256 in [low, low + span)
+    value = (low + 255) & 0x300
+    assert low <= value < low + span
+    put(value >> 9)
+    out.append(48 + ((value >> 8) & 1))
     return out.decode()
 
 
@@ -132,17 +125,37 @@ def raw_string(raw):
     return "".join(format(value, "0%db" % width) for value, width in raw)
 
 
+def exp_golomb(n):
+    code = format(n + 1, "b")
+    return "0" * (len(code) - 1) + code
+
+
 def chunks(bits, tag):
-    words = []
-    for start in range(0, len(bits), CHUNK_BITS):
-        piece = bits[start:start + CHUNK_BITS]
-        words.append((tag << 60) | (int(piece, 2) << (CHUNK_BITS - len(piece))))
-    last = len(bits) - CHUNK_BITS * (len(words) - 1) if words else 0
-    return words, last
+    return [(tag << 60) | int(bits[start:start + CHUNK_BITS], 2) for start in range(0, len(bits), CHUNK_BITS)]
 
 
-def code_segment(component, drained, lanes, revision, stats=None):
+class SideStream:
+    # one bit string per frame, cut into chunks as they fill
+
+    def __init__(self):
+        self.bits = ""
+
+    def add(self, bits):
+        self.bits += bits
+        full = len(self.bits) - len(self.bits) % CHUNK_BITS
+        words = chunks(self.bits[:full], SIDE_TAG)
+        self.bits = self.bits[full:]
+        return words
+
+    def flush(self):
+        words = chunks(self.bits.ljust(CHUNK_BITS, "0"), SIDE_TAG) if self.bits else []
+        self.bits = ""
+        return words
+
+
+def code_segment(component, drained, lanes, revision, side, stats=None):
     # drained: record words of one region, last produced first
+    assert 1 <= len(drained) <= 85
     lane_bins = [[] for _ in range(lanes)]
     raw = []
     record_bins = []
@@ -152,28 +165,22 @@ def code_segment(component, drained, lanes, revision, stats=None):
         binarize(word, revision, bins, raw)
         record_bins.append(len(bins) - before)
 
+    # full chunks per stream, lengths and tails to the side stream
     words = []
-    lane_last = []
-    for lane in range(lanes):
-        lane_words, last = chunks(encode_lane(lane_bins[lane]), lane)
-        words += lane_words
-        lane_last.append(last)
-    raw_words, raw_last = chunks(raw_string(raw), RAW_TAG)
-    words += raw_words
-
-    count = len(words) + 2
-    assert count < 4096 and 1 <= len(drained) <= 85
-    words.append(
-        (TRAILER_A << 60) | (component << 58) | (len(drained) << 51) | (count << 39) | (raw_last << 33)
-    )
-    trailer_b = TRAILER_B << 60
-    for lane, last in enumerate(lane_last):
-        trailer_b |= last << (54 - 6 * lane)
-    words.append(trailer_b)
+    lengths = []
+    tails = []
+    streams = [encode_lane(bins) for bins in lane_bins] + [raw_string(raw)]
+    for tag, bits in enumerate(streams):
+        full = len(bits) - len(bits) % CHUNK_BITS
+        words += chunks(bits[:full], RAW_TAG if tag == lanes else tag)
+        lengths.append(exp_golomb(len(bits)))
+        tails.append(lengths[-1] + bits[full:])
+    side_words = side.add("".join(tails))
 
     if stats is not None:
-        stats.segment(component, record_bins, [len(b) for b in lane_bins], sum(w for _, w in raw), count)
-    return words
+        stats.segment(component, record_bins, lane_bins, [len(bits) for bits in streams],
+                      sum(len(code) for code in lengths), len(words))
+    return words + side_words
 
 
 def frame_trailer(rows, revision, lanes, line_error, frame_error, stripe_rows):

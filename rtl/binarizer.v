@@ -28,8 +28,6 @@ module binarizer #(
   output descriptor_valid,
   input descriptor_ready,
   output descriptor_frame_end,
-  output [1:0] descriptor_component,
-  output [6:0] descriptor_records,
   output [19:0] descriptor_rows,
   output descriptor_line_error,
   output descriptor_frame_error,
@@ -84,7 +82,6 @@ module binarizer #(
 
   // record read issued, data on buffer_data in the next cycle
   reg [1:0] item1_type;
-  reg [1:0] item1_component;
   reg [2:0] item1_lane;
   reg item1_lane_end;
   reg item1_raw_end;
@@ -163,7 +160,6 @@ module binarizer #(
   always @(posedge clk) begin
     if (issue) begin
       item1_type <= (phase == PHASE_RECORDS) ? ITEM_RECORD : (phase == PHASE_TAIL) ? ITEM_TAIL : ITEM_FRAME;
-      item1_component <= component;
       item1_lane <= lane;
       item1_lane_end <= remaining <= LANES[6:0];
       item1_raw_end <= remaining == 7'd1;
@@ -172,7 +168,6 @@ module binarizer #(
 
   // record word, taken from the buffer output into a register first
   reg [1:0] word_type;
-  reg [1:0] word_component;
   reg [2:0] word_lane;
   reg word_lane_end;
   reg word_raw_end;
@@ -189,7 +184,6 @@ module binarizer #(
   always @(posedge clk) begin
     if (advance) begin
       word_type <= item1_type;
-      word_component <= item1_component;
       word_lane <= item1_lane;
       word_lane_end <= item1_lane_end;
       word_raw_end <= item1_raw_end;
@@ -279,7 +273,6 @@ module binarizer #(
 
   // decoded record
   reg [1:0] item2_type;
-  reg [1:0] item2_component;
   reg [2:0] item2_lane;
   reg item2_lane_end;
   reg item2_raw_end;
@@ -312,7 +305,6 @@ module binarizer #(
   always @(posedge clk) begin
     if (advance) begin
       item2_type <= word_type;
-      item2_component <= word_component;
       item2_lane <= word_lane;
       item2_lane_end <= word_lane_end;
       item2_raw_end <= word_raw_end;
@@ -347,7 +339,6 @@ module binarizer #(
 
   // offsets stage
   reg [1:0] item3_type;
-  reg [1:0] item3_component;
   reg [2:0] item3_lane;
   reg item3_lane_end;
   reg item3_raw_end;
@@ -380,7 +371,6 @@ module binarizer #(
   always @(posedge clk) begin
     if (advance) begin
       item3_type <= item2_type;
-      item3_component <= item2_component;
       item3_lane <= item2_lane;
       item3_lane_end <= item2_lane_end;
       item3_raw_end <= item2_raw_end;
@@ -464,8 +454,6 @@ module binarizer #(
   reg [6:0] raw_out_count;
   reg raw_out_end;
 
-  reg [1:0] descriptor_out_component;
-  reg [6:0] descriptor_out_records;
   reg [19:0] descriptor_out_rows;
   reg descriptor_out_line_error;
   reg descriptor_out_frame_error;
@@ -550,8 +538,6 @@ module binarizer #(
   always @(posedge clk) begin
     if (deliver & send_descriptor) begin
       descriptor_out_frame_end <= is_frame;
-      descriptor_out_component <= item3_component;
-      descriptor_out_records <= count;
       descriptor_out_rows <= rows;
       descriptor_out_line_error <= line_error;
       descriptor_out_frame_error <= frame_error;
@@ -561,8 +547,6 @@ module binarizer #(
 
   assign descriptor_valid = descriptor_out_valid;
   assign descriptor_frame_end = descriptor_out_frame_end;
-  assign descriptor_component = descriptor_out_component;
-  assign descriptor_records = descriptor_out_records;
   assign descriptor_rows = descriptor_out_rows;
   assign descriptor_line_error = descriptor_out_line_error;
   assign descriptor_frame_error = descriptor_out_frame_error;

@@ -80,7 +80,8 @@ module coder_bits (
   reg [2:0] token_count;
   reg [6:0] token_digits;
   reg token_final;
-  reg token_final_bit;
+  reg token_empty;
+  reg coded;
 
   wire token_take;
   assign low_take = ~token_valid | token_take;
@@ -100,13 +101,22 @@ module coder_bits (
     end
   end
 
+  // a segment without bins ends without bits
+  always @(posedge clk) begin
+    if (reset) begin
+      coded <= 1'b0;
+    end else if (pop) begin
+      coded <= ~head_final;
+    end
+  end
+
   always @(posedge clk) begin
     if (pop) begin
       token_carry <= sum[9];
       token_count <= head_shift;
       token_digits <= sum[8:2];
       token_final <= head_final;
-      token_final_bit <= sum[1];
+      token_empty <= ~coded;
     end
   end
 
@@ -159,9 +169,11 @@ module coder_bits (
     digit_after = digit;
     count_after = pending_count;
     if (token_final) begin
+      // termination adds 255: the carry settles the pending digits and sum
+      // bit 8 is the one bit that follows them
       emission = 1'b1;
-      literal_count = 4'd9;
-      literals = {token_digits, token_final_bit, 1'b1};
+      literal_count = {3'd0, ~token_empty};
+      literals = {token_digits[6], 8'd0};
       digit_after = 1'b0;
       count_after = 11'd0;
     end else if (token_count == 3'd0) begin

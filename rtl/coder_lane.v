@@ -172,8 +172,8 @@ module coder_lane (
   always @(*) begin
     if (loop_flush) begin
       range_next = 9'd510;
-      op_add = range - 9'd2;
-      op_shift = 3'd7;
+      op_add = 9'd255;
+      op_shift = 3'd0;
     end else if (lps) begin
       range_next = lps_range;
       op_add = range_mps;

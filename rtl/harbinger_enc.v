@@ -573,8 +573,6 @@ module harbinger_enc #(
   wire descriptor_valid;
   wire descriptor_ready;
   wire descriptor_frame_end;
-  wire [1:0] descriptor_component;
-  wire [6:0] descriptor_records;
   wire [19:0] descriptor_rows;
   wire descriptor_line_error;
   wire descriptor_frame_error;
@@ -610,8 +608,6 @@ module harbinger_enc #(
     .descriptor_valid(descriptor_valid),
     .descriptor_ready(descriptor_ready),
     .descriptor_frame_end(descriptor_frame_end),
-    .descriptor_component(descriptor_component),
-    .descriptor_records(descriptor_records),
     .descriptor_rows(descriptor_rows),
     .descriptor_line_error(descriptor_line_error),
     .descriptor_frame_error(descriptor_frame_error),
@@ -688,8 +684,6 @@ module harbinger_enc #(
     .descriptor_valid(descriptor_valid),
     .descriptor_ready(descriptor_ready),
     .descriptor_frame_end(descriptor_frame_end),
-    .descriptor_component(descriptor_component),
-    .descriptor_records(descriptor_records),
     .descriptor_rows(descriptor_rows),
     .descriptor_line_error(descriptor_line_error),
     .descriptor_frame_error(descriptor_frame_error),

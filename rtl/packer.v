@@ -18,8 +18,6 @@ module packer #(
   input descriptor_valid,
   output descriptor_ready,
   input descriptor_frame_end,
-  input [1:0] descriptor_component,
-  input [6:0] descriptor_records,
   input [19:0] descriptor_rows,
   input descriptor_line_error,
   input descriptor_frame_error,
@@ -38,21 +36,26 @@ module packer #(
 
   // one word is granted per cycle and transfers in the next
   reg [SOURCES-1:0] grant;
-  reg grant_a;
-  reg grant_b;
+  reg grant_side;
   reg grant_f;
-  reg a_sent;
 
   wire [LANES-1:0] lane_grant = grant[LANES-1:0];
   wire raw_grant = grant[RAW];
 
-  assign chunk_ready = lane_grant;
+  // one stream end per cycle is taken for the side stream, in the next cycle
+  reg [SOURCES-1:0] take;
 
-  // segment or frame descriptor
+  wire [LANES-1:0] lane_take = take[LANES-1:0];
+  wire raw_take_end = take[RAW];
+
+  // a lane whose last chunk already went out as a word only gives its count
+  reg [LANES-1:0] lane_full_end;
+
+  assign chunk_ready = lane_grant | (lane_take & ~lane_full_end);
+
+  // segment or frame descriptor; a segment's is released when its raw end is taken
   reg descriptor_held;
   reg held_frame_end;
-  reg [1:0] held_component;
-  reg [6:0] held_records;
   reg [19:0] held_rows;
   reg held_line_error;
   reg held_frame_error;
@@ -60,7 +63,7 @@ module packer #(
 
   reg descriptor_accept;
   wire descriptor_take = descriptor_valid & descriptor_accept;
-  wire descriptor_held_next = descriptor_take | (descriptor_held & ~grant_b & ~grant_f);
+  wire descriptor_held_next = descriptor_take | (descriptor_held & ~raw_take_end & ~grant_f);
 
   assign descriptor_ready = descriptor_accept;
 
@@ -77,8 +80,6 @@ module packer #(
   always @(posedge clk) begin
     if (descriptor_take) begin
       held_frame_end <= descriptor_frame_end;
-      held_component <= descriptor_component;
-      held_records <= descriptor_records;
       held_rows <= descriptor_rows;
       held_line_error <= descriptor_line_error;
       held_frame_error <= descriptor_frame_error;
@@ -86,35 +87,174 @@ module packer #(
     end
   end
 
+  wire frame_block = descriptor_held & held_frame_end;
+  wire segment_held = descriptor_held & ~held_frame_end;
+
   // raw bits gathered with the oldest at the top; the top 60 bits are the next raw chunk
   reg [199:0] raw_gather;
   reg [7:0] raw_fill;
   reg raw_end_seen;
-  reg raw_finished;
-  reg [5:0] raw_last_bits;
   reg raw_accept;
+
+  // totals count the bits of a stream's chunk words in the segment, plus one,
+  // so that adding the tail gives the value the length code writes; 14 bits
+  // hold 85 records of at most 127 raw bits
+  reg [13:0] raw_total;
 
   assign raw_ready = raw_accept;
 
-  wire raw_pop_last = raw_end_seen & (raw_fill <= 8'd60);
-  wire [7:0] fill_after_pop = ~raw_grant ? raw_fill : raw_pop_last ? 8'd0 : raw_fill - 8'd60;
+  wire [7:0] fill_after_pop = raw_grant ? raw_fill - 8'd60 : raw_fill;
   wire [199:0] gather_after_pop = raw_grant ? {raw_gather[139:0], 60'd0} : raw_gather;
   wire raw_take = raw_valid & raw_accept;
   wire [79:0] raw_mask = ~({80{1'b1}} >> raw_count);
   wire [199:0] raw_placed = {raw_bits & raw_mask, 120'd0} >> fill_after_pop;
   wire [7:0] fill_next = raw_take ? fill_after_pop + {1'b0, raw_count} : fill_after_pop;
 
-  // segment progress
-  reg [LANES-1:0] lane_done;
-  reg [6*LANES-1:0] lane_last_bits;
-  reg [11:0] word_count;
+  // the tail of an ended raw stream moves aside, so the next segment's raw bits can come in
+  reg raw_tail_valid;
+  reg [59:0] raw_tail;
+  reg [5:0] raw_tail_bits;
+  reg [13:0] raw_tail_total;
 
-  // once its raw bits are out, a segment no longer holds back the next one's
-  wire raw_done_now = raw_end_seen & ~raw_finished & (raw_fill == 8'd0) & ~raw_grant;
-  wire end_seen_next = ~raw_done_now & (raw_end_seen | (raw_take & raw_segment_end));
-  wire raw_done = raw_finished;
-  wire frame_block = descriptor_held & held_frame_end;
-  wire segment_complete = descriptor_held & ~held_frame_end & (&lane_done) & raw_done;
+  wire raw_tail_move = raw_end_seen & (raw_fill < 8'd60) & ~raw_tail_valid;
+  wire end_seen_next = ~raw_tail_move & (raw_end_seen | (raw_take & raw_segment_end));
+
+  // lane state
+  reg [14*LANES-1:0] lane_total;
+
+  wire [LANES-1:0] bits_full;
+  wire [LANES-1:0] lane_end_partial;
+
+  genvar index;
+  generate
+    for (index = 0; index < LANES; index = index + 1) begin : lane_state
+      assign bits_full[index] = chunk_bits[6*index +: 6] == 6'd60;
+      assign lane_end_partial[index] = chunk_valid[index] & chunk_last[index] & ~bits_full[index] & ~lane_full_end[index];
+
+      always @(posedge clk) begin
+        if (reset | lane_take[index]) begin
+          lane_total[14*index +: 14] <= 14'd1;
+        end else if (lane_grant[index]) begin
+          lane_total[14*index +: 14] <= lane_total[14*index +: 14] + 14'd60;
+        end
+      end
+
+      // a last chunk with 60 valid bits goes out as a word and leaves no tail
+      always @(posedge clk) begin
+        if (reset | lane_take[index]) begin
+          lane_full_end[index] <= 1'b0;
+        end else if (lane_grant[index] & chunk_last[index]) begin
+          lane_full_end[index] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // stream end taken this cycle: length code value, tail and tail length
+  reg [13:0] end_total;
+  reg [59:0] end_tail;
+  reg [5:0] end_tail_bits;
+  integer lane;
+
+  always @(*) begin
+    end_total = raw_take_end ? raw_tail_total : 14'd0;
+    end_tail = raw_take_end ? raw_tail : 60'd0;
+    end_tail_bits = raw_take_end ? raw_tail_bits : 6'd0;
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      if (lane_take[lane]) begin
+        end_total = end_total | lane_total[14*lane +: 14];
+      end
+      if (lane_take[lane] & ~lane_full_end[lane]) begin
+        end_tail = end_tail | chunk_data[60*lane +: 60];
+        end_tail_bits = end_tail_bits | chunk_bits[6*lane +: 6];
+      end
+    end
+  end
+
+  // side stream pipeline: stream end, then the length code joined to the tail
+  reg end_valid;
+  reg [13:0] end_value;
+  reg [59:0] end_tail_held;
+  reg [5:0] end_tail_bits_held;
+
+  reg piece_valid;
+  reg [86:0] piece_data;
+  reg [6:0] piece_length;
+
+  wire side_room;
+  wire piece_free = ~piece_valid | side_room;
+  wire end_move = end_valid & piece_free;
+  wire take_any = |take;
+  wire end_valid_next = take_any | (end_valid & ~piece_free);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      end_valid <= 1'b0;
+      piece_valid <= 1'b0;
+    end else begin
+      end_valid <= end_valid_next;
+      if (end_move) begin
+        piece_valid <= 1'b1;
+      end else if (side_room) begin
+        piece_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_any) begin
+      end_value <= end_total + {8'd0, end_tail_bits};
+      end_tail_held <= end_tail;
+      end_tail_bits_held <= end_tail_bits;
+    end
+  end
+
+  // Exp-Golomb order 0: the value n + 1 written in 2L - 1 bits, L its bit length
+  reg [3:0] value_length;
+  integer position;
+
+  always @(*) begin
+    value_length = 4'd1;
+    for (position = 1; position < 14; position = position + 1) begin
+      if (end_value[position]) begin
+        value_length = position[3:0] + 4'd1;
+      end
+    end
+  end
+
+  wire [4:0] code_shift = 5'd29 - {value_length, 1'b0};
+  wire [86:0] code_and_tail = {14'd0, end_value, end_tail_held[59:1]} << code_shift;
+  wire [6:0] code_length = {2'd0, value_length, 1'b0} - 7'd1;
+
+  always @(posedge clk) begin
+    if (end_move) begin
+      piece_data <= code_and_tail;
+      piece_length <= code_length + {1'b0, end_tail_bits_held};
+    end
+  end
+
+  // side bits gathered like the raw bits; the last side chunk of a frame is padded
+  reg [159:0] side_gather;
+  reg [7:0] side_fill;
+
+  wire [7:0] side_after_pop = ~grant_side ? side_fill : (side_fill > 8'd60) ? side_fill - 8'd60 : 8'd0;
+  wire [159:0] side_gather_after_pop = grant_side ? {side_gather[99:0], 60'd0} : side_gather;
+  assign side_room = side_after_pop <= 8'd73;
+  wire side_append = piece_valid & side_room;
+  wire [159:0] side_placed = {piece_data, 73'd0} >> side_after_pop;
+  wire [7:0] side_fill_next = side_append ? side_after_pop + {1'b0, piece_length} : side_after_pop;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      side_gather <= 160'd0;
+      side_fill <= 8'd0;
+    end else begin
+      if (grant_side | side_append) begin
+        side_gather <= side_append ? side_gather_after_pop | side_placed : side_gather_after_pop;
+      end
+      side_fill <= side_fill_next;
+    end
+  end
 
   // the arriving word
   reg [63:0] chunk_word;
@@ -129,24 +269,11 @@ module packer #(
     end
   end
 
-  reg [47:0] lane_bit_fields;
-  integer lane;
-
-  always @(*) begin
-    lane_bit_fields = 48'd0;
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      lane_bit_fields[42-6*lane +: 6] = lane_last_bits[6*lane +: 6];
-    end
-  end
-
-  wire [11:0] segment_words = word_count + 12'd2;
-  wire [63:0] trailer_a = {4'hE, held_component, held_records, segment_words, raw_last_bits, 33'd0};
-  wire [63:0] trailer_b = {4'hD, lane_bit_fields, 12'd0};
+  wire [63:0] side_word = {4'd9, side_gather[159:100]};
   wire [63:0] trailer_f = {4'hF, held_rows, REVISION[3:0], LANES[3:0], held_line_error, held_frame_error, held_stripe_rows, 18'd0};
 
-  wire chunk_arrive = |grant;
-  wire arrive = chunk_arrive | grant_a | grant_b | grant_f;
-  wire [63:0] word = grant_f ? trailer_f : grant_a ? trailer_a : grant_b ? trailer_b : chunk_word;
+  wire arrive = (|grant) | grant_side | grant_f;
+  wire [63:0] word = grant_f ? trailer_f : grant_side ? side_word : chunk_word;
 
   // two words a beat; the frame trailer closes its beat
   reg hold_valid;
@@ -199,103 +326,103 @@ module packer #(
   assign cod_tvalid = out_valid;
   assign frame_done_pulse = done_pulse;
 
-  genvar index;
-  generate
-    for (index = 0; index < LANES; index = index + 1) begin : lane_state
-      always @(posedge clk) begin
-        if (reset | grant_b) begin
-          lane_done[index] <= 1'b0;
-        end else if (lane_grant[index] & chunk_last[index]) begin
-          lane_done[index] <= 1'b1;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (lane_grant[index] & chunk_last[index]) begin
-          lane_last_bits[6*index +: 6] <= chunk_bits[6*index +: 6];
-        end
-      end
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (reset | grant_b) begin
-      word_count <= 12'd0;
-    end else if (chunk_arrive) begin
-      word_count <= word_count + 12'd1;
-    end
-  end
-
   // next grant; cod_tready reaches it only through out_free
   wire out_free = ~push & ~(out_valid & ~cod_tready);
   wire word_room = ~hold_next | out_free;
 
-  // a raw chunk completed by this cycle's packet can be granted at once, and
-  // raw goes first because it carries most of the words
-  wire raw_available = (fill_next >= 8'd60) | (end_seen_next & (fill_next != 8'd0));
-  wire raw_eligible = raw_available & ~raw_finished & ~frame_block;
-  wire [LANES-1:0] lane_eligible = chunk_valid & ~lane_grant & ~lane_done & {LANES{~frame_block & ~raw_eligible}};
+  // at a frame end the side stream is flushed once the last tails are in
+  wire side_flush = frame_block & ~take_any & ~end_valid & ~piece_valid;
+  wire side_eligible = (side_fill_next >= 8'd60) | (side_flush & (side_fill_next != 8'd0));
+
+  // side chunks first, then raw, which carries most of the words; a raw
+  // chunk completed by this cycle's packet can be granted at once
+  wire raw_eligible = (fill_next >= 8'd60) & ~frame_block & ~side_eligible;
+  wire [LANES-1:0] lane_eligible = chunk_valid & (~chunk_last | bits_full) & ~lane_grant & ~lane_full_end & {LANES{~frame_block & ~side_eligible & ~raw_eligible}};
   wire [LANES-1:0] lane_pick = lane_eligible & (~lane_eligible + {{(LANES-1){1'b0}}, 1'b1});
   wire [SOURCES-1:0] pick = {raw_eligible, lane_pick};
 
-  wire trailer_turn = segment_complete & ~grant_b;
-  wire pick_a = trailer_turn & ~a_sent & word_room;
-  wire pick_b = trailer_turn & a_sent & word_room;
-  wire pick_f = frame_block & ~grant_f & out_free;
+  wire pick_side = side_eligible & word_room;
+  wire pick_f = side_flush & ~side_eligible & ~grant_f & out_free;
   wire [SOURCES-1:0] grant_next = word_room ? pick : {SOURCES{1'b0}};
 
   always @(posedge clk) begin
     if (reset) begin
       grant <= {SOURCES{1'b0}};
-      grant_a <= 1'b0;
-      grant_b <= 1'b0;
+      grant_side <= 1'b0;
       grant_f <= 1'b0;
-      a_sent <= 1'b0;
     end else begin
       grant <= grant_next;
-      grant_a <= pick_a;
-      grant_b <= pick_b;
+      grant_side <= pick_side;
       grant_f <= pick_f;
-      if (grant_b) begin
-        a_sent <= 1'b0;
-      end else if (pick_a) begin
-        a_sent <= 1'b1;
+    end
+  end
+
+  // stream ends go to the side stream in turn, lanes first and raw last; a
+  // lane waiting for its turn is held
+  reg [SOURCES-1:0] turn;
+
+  wire end_free = ~end_valid_next & ~frame_block;
+  wire [SOURCES-1:0] end_ready = {raw_tail_valid & segment_held, lane_end_partial | lane_full_end};
+  wire [SOURCES-1:0] take_next = turn & end_ready & {SOURCES{end_free}};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      take <= {SOURCES{1'b0}};
+      turn <= {{(SOURCES-1){1'b0}}, 1'b1};
+    end else begin
+      take <= take_next;
+      if (|take_next) begin
+        turn <= {turn[SOURCES-2:0], turn[SOURCES-1]};
       end
     end
   end
 
-  // raw gathering; bits below the fill level stay zero, which pads the last chunk
+  // raw gathering; bits below the fill level stay zero, which pads every chunk
   always @(posedge clk) begin
     if (reset) begin
       raw_gather <= 200'd0;
       raw_fill <= 8'd0;
       raw_end_seen <= 1'b0;
-      raw_finished <= 1'b0;
+      raw_total <= 14'd1;
       raw_accept <= 1'b0;
     end else begin
-      if (raw_grant | raw_take) begin
-        raw_gather <= raw_take ? gather_after_pop | raw_placed : gather_after_pop;
+      if (raw_tail_move) begin
+        raw_gather <= 200'd0;
+        raw_fill <= 8'd0;
+        raw_total <= 14'd1;
+      end else begin
+        if (raw_grant | raw_take) begin
+          raw_gather <= raw_take ? gather_after_pop | raw_placed : gather_after_pop;
+        end
+        raw_fill <= fill_next;
+        if (raw_grant) begin
+          raw_total <= raw_total + 14'd60;
+        end
       end
-      raw_fill <= fill_next;
       raw_end_seen <= end_seen_next;
-      if (grant_b) begin
-        raw_finished <= 1'b0;
-      end else if (raw_done_now) begin
-        raw_finished <= 1'b1;
-      end
       // taken next cycle only if the bits then land behind at most 119 others
       raw_accept <= ~end_seen_next & ((fill_next < 8'd120) | (grant_next[RAW] & (fill_next < 8'd180)));
     end
   end
 
   always @(posedge clk) begin
-    if (reset | grant_b) begin
-      raw_last_bits <= 6'd0;
-    end else if (raw_grant) begin
-      raw_last_bits <= raw_pop_last ? raw_fill[5:0] : 6'd60;
+    if (reset) begin
+      raw_tail_valid <= 1'b0;
+    end else if (raw_tail_move) begin
+      raw_tail_valid <= 1'b1;
+    end else if (raw_take_end) begin
+      raw_tail_valid <= 1'b0;
     end
   end
 
-  assign clock_enable = (|(chunk_valid & ~lane_done)) | raw_valid | descriptor_valid | descriptor_held | (raw_fill != 8'd0) | raw_end_seen | (|grant) | grant_a | grant_b | grant_f | out_valid | done_pulse;
+  always @(posedge clk) begin
+    if (raw_tail_move) begin
+      raw_tail <= raw_gather[199:140];
+      raw_tail_bits <= raw_fill[5:0];
+      raw_tail_total <= raw_total;
+    end
+  end
+
+  assign clock_enable = (|chunk_valid) | (|lane_full_end) | raw_valid | descriptor_valid | descriptor_held | (raw_fill != 8'd0) | raw_end_seen | raw_tail_valid | (|grant) | grant_side | grant_f | take_any | end_valid | piece_valid | (side_fill >= 8'd60) | out_valid | done_pulse;
 
 endmodule

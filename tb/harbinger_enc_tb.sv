@@ -4,7 +4,6 @@ module harbinger_enc_tb;
 
   localparam int PIXEL_DEPTH = 262144;
   localparam int WORD_DEPTH = 262144;
-  localparam int SEGMENT_DEPTH = 4096;
   localparam int RING_TIMEOUT = 400;
   localparam int LANES = 6;
   localparam int REVISION = 0;
@@ -17,8 +16,7 @@ module harbinger_enc_tb;
   localparam logic [31:0] ID_VALUE = 32'h48454E43;
 
   localparam logic [3:0] TAG_RAW = 4'h8;
-  localparam logic [3:0] TAG_TRAILER_B = 4'hD;
-  localparam logic [3:0] TAG_TRAILER_A = 4'hE;
+  localparam logic [3:0] TAG_SIDE = 4'h9;
   localparam logic [3:0] TAG_FRAME = 4'hF;
 
   // clocks
@@ -110,6 +108,7 @@ module harbinger_enc_tb;
 
   // controls, written by the test sequence at falling edges only
   bit core_reset_request = 1'b1;
+  bit core_pin_manual = 1'b0;
   bit ring_reset_request = 1'b1;
   bit pixel_feed = 1'b0;
   bit pixel_abort = 1'b0;
@@ -144,9 +143,11 @@ module harbinger_enc_tb;
 
     cycle = cycle + 1;
 
-    if (core_rst_n == core_reset_request)
-      core_reset_change_time = $realtime;
-    core_rst_n <= !core_reset_request;
+    if (!core_pin_manual) begin
+      if (core_rst_n == core_reset_request)
+        core_reset_change_time = $realtime;
+      core_rst_n <= !core_reset_request;
+    end
 
     taken = pix_valid && pix_ready;
     if (taken) begin
@@ -179,177 +180,116 @@ module harbinger_enc_tb;
   // output checker state
   bit output_discard = 1'b0;
   int expect_next = 0;
+  int frame_end = 0;
   int frames_seen = 0;
   int frames_total = 0;
-  int segments_seen = 0;
-  int segment_in_frame = 0;
   int words_in_frame = 0;
   int words_seen = 0;
   logic [1:0] status_errors_expected = 2'b00;
-  logic [63:0] got_chunks [0:15][0:SEGMENT_DEPTH-1];
-  int got_count [0:15];
-  logic [63:0] expected_chunks [0:15][0:SEGMENT_DEPTH-1];
-  int expected_count [0:15];
-  logic [63:0] got_trailer_a = '0;
-  bit got_have_a = 1'b0;
+  int tag_cursor [0:15];
+  int tag_count [0:15];
 
-  function automatic string segment_label();
-    return $sformatf("%s frame %0d segment %0d (stream segment %0d)", case_name, frames_seen, segment_in_frame, segments_seen);
+  function automatic string frame_label();
+    return $sformatf("%s frame %0d", case_name, frames_seen);
   endfunction
 
   function automatic string tag_name(input int tag);
-    if (tag == TAG_TRAILER_A)
-      return "trailer A";
-    if (tag == TAG_TRAILER_B)
-      return "trailer B";
+    string digits;
+
+    digits = "0123456789ABCDEF";
     if (tag == TAG_RAW)
-      return "raw tag 8";
-    return $sformatf("lane tag %0d", tag);
+      return "tag 8 (raw)";
+    if (tag == TAG_SIDE)
+      return "tag 9 (side)";
+    if (tag == TAG_FRAME)
+      return "tag F (frame trailer)";
+    if (tag < LANES)
+      return $sformatf("tag %0d (lane)", tag);
+    if (tag < TAG_RAW)
+      return $sformatf("tag %0d (lane above LANES)", tag);
+    return $sformatf("tag %s (reserved)", digits.substr(tag, tag));
   endfunction
 
-  function automatic void clear_segment();
-    for (int tag = 0; tag < 16; tag++)
-      got_count[tag] = 0;
-    got_have_a = 1'b0;
-  endfunction
-
-  function automatic void close_segment(input logic [63:0] trailer_b);
+  // index of the next expected word of a tag in the current frame, frame_end if there is none
+  function automatic int next_of_tag(input int tag, input int from);
     int index;
-    int mismatches;
-    string label;
 
-    label = segment_label();
-    for (int tag = 0; tag < 16; tag++)
-      expected_count[tag] = 0;
-    index = expect_next;
-    while (index < expect_total && expect_memory[index][63:60] <= TAG_RAW) begin
-      expected_chunks[expect_memory[index][63:60]][expected_count[expect_memory[index][63:60]]] = expect_memory[index];
-      expected_count[expect_memory[index][63:60]]++;
+    index = from;
+    while (index < frame_end && expect_memory[index][63:60] != 4'(tag))
       index++;
-    end
-    if (index >= expect_total) begin
-      fail($sformatf("%s: a segment arrived after the end of the expected stream", label));
-      return;
-    end
-    if (index + 1 >= expect_total || expect_memory[index][63:60] != TAG_TRAILER_A || expect_memory[index + 1][63:60] != TAG_TRAILER_B) begin
-      fail($sformatf("%s: expected %h (word %0d), got a segment closed by %h", label, expect_memory[index], index, trailer_b));
-      return;
-    end
+    return index;
+  endfunction
 
-    // chunks per tag, in stream order
-    mismatches = 0;
+  function automatic void open_frame();
+    frame_end = expect_next;
+    while (frame_end < expect_total && expect_memory[frame_end][63:60] != TAG_FRAME)
+      frame_end++;
     for (int tag = 0; tag < 16; tag++) begin
-      int count;
-      count = got_count[tag] > expected_count[tag] ? got_count[tag] : expected_count[tag];
-      for (int position = 0; position < count; position++) begin
-        if (position >= got_count[tag]) begin
-          $display("BENCH FAIL %s: %s index %0d expected %h got none (%0d chunks expected, %0d got)", label, tag_name(tag), position, expected_chunks[tag][position], expected_count[tag], got_count[tag]);
-          mismatches++;
-          break;
-        end
-        if (position >= expected_count[tag]) begin
-          $display("BENCH FAIL %s: %s index %0d expected none got %h (%0d chunks expected, %0d got)", label, tag_name(tag), position, got_chunks[tag][position], expected_count[tag], got_count[tag]);
-          mismatches++;
-          break;
-        end
-        if (got_chunks[tag][position] != expected_chunks[tag][position]) begin
-          $display("BENCH FAIL %s: %s index %0d expected %h got %h", label, tag_name(tag), position, expected_chunks[tag][position], got_chunks[tag][position]);
-          mismatches++;
-          break;
-        end
-      end
+      tag_cursor[tag] = expect_next;
+      tag_count[tag] = 0;
     end
-
-    // trailers
-    if (got_trailer_a != expect_memory[index]) begin
-      $display("BENCH FAIL %s: trailer A index 0 expected %h got %h", label, expect_memory[index], got_trailer_a);
-      mismatches++;
-    end
-    if (trailer_b != expect_memory[index + 1]) begin
-      $display("BENCH FAIL %s: trailer B index 0 expected %h got %h", label, expect_memory[index + 1], trailer_b);
-      mismatches++;
-    end
-    if (mismatches != 0) begin
-      fail($sformatf("%s: %0d mismatching streams", label, mismatches));
-      return;
-    end
-
-    expect_next = index + 2;
-    segments_seen++;
-    segment_in_frame++;
-    clear_segment();
+    words_in_frame = 0;
   endfunction
 
   function automatic void close_frame(input logic [63:0] word);
-    string label;
+    int index;
 
-    label = segment_label();
-    if (got_have_a) begin
-      fail($sformatf("%s: frame trailer %h after trailer A without trailer B", label, word));
+    if (expect_next >= expect_total) begin
+      fail($sformatf("%s: frame trailer %h after the last expected frame", frame_label(), word));
       return;
     end
     for (int tag = 0; tag < 16; tag++) begin
-      if (got_count[tag] != 0) begin
-        fail($sformatf("%s: frame trailer %h after %0d chunks of %s without segment trailers", label, word, got_count[tag], tag_name(tag)));
+      index = next_of_tag(tag, tag_cursor[tag]);
+      if (index < frame_end) begin
+        fail($sformatf("%s %s index %0d: expected %h got the frame trailer %h first", frame_label(), tag_name(tag), tag_count[tag], expect_memory[index], word));
         return;
       end
     end
-    if (expect_next >= expect_total) begin
-      fail($sformatf("%s: frame trailer %h after the end of the expected stream", label, word));
-      return;
-    end
-    if (expect_memory[expect_next] != word) begin
-      fail($sformatf("%s: frame trailer index 0 expected %h got %h", label, expect_memory[expect_next], word));
+    if (word != expect_memory[frame_end]) begin
+      fail($sformatf("%s %s index 0: expected %h got %h", frame_label(), tag_name(TAG_FRAME), expect_memory[frame_end], word));
       return;
     end
 
     status_errors_expected = status_errors_expected | {word[30], word[31]};
-    $display("frame %0d of %s: %0d segments, %0d words, %0d rows, matched", frames_seen, case_name, segment_in_frame, words_in_frame + 1, word[59:40]);
-    expect_next++;
+    $display("frame %0d of %s: %0d words, %0d rows, matched", frames_seen, case_name, words_in_frame + 1, word[59:40]);
+    expect_next = frame_end + 1;
     frames_seen++;
     frames_total++;
-    segment_in_frame = 0;
-    words_in_frame = 0;
     words_seen++;
+    open_frame();
   endfunction
 
+  // words of one tag come in stream order, tags interleave freely within a frame
   function automatic void take_word(input logic [63:0] word);
-    logic [3:0] tag;
+    int tag;
+    int index;
 
     tag = word[63:60];
     if (tag == TAG_FRAME) begin
       close_frame(word);
       return;
     end
+    if (tag > TAG_SIDE) begin
+      fail($sformatf("%s %s index %0d: reserved tag in word %h", frame_label(), tag_name(tag), tag_count[tag], word));
+      return;
+    end
+    if (expect_next >= expect_total) begin
+      fail($sformatf("%s %s index %0d: word %h after the last expected frame", frame_label(), tag_name(tag), tag_count[tag], word));
+      return;
+    end
+    index = next_of_tag(tag, tag_cursor[tag]);
+    if (index >= frame_end) begin
+      fail($sformatf("%s %s index %0d: expected none (the frame has %0d) got %h", frame_label(), tag_name(tag), tag_count[tag], tag_count[tag], word));
+      return;
+    end
+    if (word != expect_memory[index]) begin
+      fail($sformatf("%s %s index %0d: expected %h got %h", frame_label(), tag_name(tag), tag_count[tag], expect_memory[index], word));
+      return;
+    end
+    tag_cursor[tag] = index + 1;
+    tag_count[tag]++;
     words_in_frame++;
     words_seen++;
-    if (tag == TAG_TRAILER_B) begin
-      if (!got_have_a) begin
-        fail($sformatf("%s: trailer B %h without trailer A", segment_label(), word));
-        return;
-      end
-      close_segment(word);
-    end else if (tag == TAG_TRAILER_A) begin
-      if (got_have_a) begin
-        fail($sformatf("%s: second trailer A %h", segment_label(), word));
-        return;
-      end
-      got_trailer_a = word;
-      got_have_a = 1'b1;
-    end else if (tag <= TAG_RAW) begin
-      if (got_have_a) begin
-        fail($sformatf("%s: %s chunk %h between trailer A and trailer B", segment_label(), tag_name(tag), word));
-        return;
-      end
-      if (got_count[tag] >= SEGMENT_DEPTH) begin
-        fail($sformatf("%s: more than %0d chunks of %s", segment_label(), SEGMENT_DEPTH, tag_name(tag)));
-        return;
-      end
-      got_chunks[tag][got_count[tag]] = word;
-      got_count[tag]++;
-    end else begin
-      fail($sformatf("%s: word %h with unknown tag %0d", segment_label(), word, tag));
-    end
   endfunction
 
   // coded stream monitor
@@ -394,13 +334,13 @@ module harbinger_enc_tb;
       // beats
       if (cod_tvalid && cod_tready && !output_discard) begin
         if (cod_tkeep != 16'hFFFF && cod_tkeep != 16'h00FF)
-          fail($sformatf("%s: cod_tkeep %h", segment_label(), cod_tkeep));
+          fail($sformatf("%s: cod_tkeep %h", frame_label(), cod_tkeep));
         else if (cod_tkeep == 16'h00FF && !cod_tlast)
-          fail($sformatf("%s: one-word beat %h without cod_tlast", segment_label(), cod_tdata[63:0]));
+          fail($sformatf("%s: one-word beat %h without cod_tlast", frame_label(), cod_tdata[63:0]));
         else if (cod_tkeep == 16'hFFFF && cod_tdata[63:60] == TAG_FRAME)
-          fail($sformatf("%s: frame trailer %h in the low word of a two-word beat", segment_label(), cod_tdata[63:0]));
+          fail($sformatf("%s: frame trailer %h in the low word of a two-word beat", frame_label(), cod_tdata[63:0]));
         else if (cod_tlast != ((cod_tkeep == 16'h00FF ? cod_tdata[63:60] : cod_tdata[127:124]) == TAG_FRAME))
-          fail($sformatf("%s: cod_tlast %b on beat %h", segment_label(), cod_tlast, cod_tdata));
+          fail($sformatf("%s: cod_tlast %b on beat %h", frame_label(), cod_tlast, cod_tdata));
         else begin
           take_word(cod_tdata[63:0]);
           if (cod_tkeep == 16'hFFFF && !failed)
@@ -416,50 +356,95 @@ module harbinger_enc_tb;
   bit ring_tx_chain = 1'b0;
   bit ring_tx_start = 1'b0;
   bit ring_tx_wait_core = 1'b0;
+  bit ring_tx_timed = 1'b0;
   int ring_tx_index = 6;
   int ring_high_cycles = 0;
+  longint ring_tx_edge = 0;
+  longint ring_tx_done_edge = 0;
+  longint ring_tx_mark_edge = 0;
+
+  // scripted ring cycles ahead of the packet sender, one {mark, last, reset_n, valid, byte} per edge
+  localparam logic [11:0] STEP_IDLE = 12'h200;
+  localparam logic [11:0] STEP_VALID = 12'h300;
+  localparam logic [11:0] STEP_RESET = 12'h000;
+  localparam logic [11:0] STEP_LAST = 12'h400;
+  localparam logic [11:0] STEP_MARK = 12'h800;
+  logic [11:0] ring_script [$];
 
   // the two-flop synchronizer holds the node in reset for two more edges, so no byte is sent before then
   always @(posedge ring_clk) begin
-    ring_rst_n <= !ring_reset_request;
+    logic [11:0] step;
+
+    ring_tx_edge = ring_tx_edge + 1;
     if (ring_rst_n)
       ring_high_cycles = ring_high_cycles + 1;
     else
       ring_high_cycles = 0;
 
-    if (ring_reset_request) begin
-      ring_tx_index = 6;
-      ring_tx_start = 1'b0;
-      ring_tx_chain = 1'b0;
-    end else if (ring_tx_start && ring_tx_index == 6 && ring_high_cycles >= 2 && (!ring_tx_wait_core || core_rst_n)) begin
-      ring_tx_index = 0;
-      ring_tx_start = 1'b0;
-    end
-
-    if (ring_tx_index < 6) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= ring_tx_packet[8 * ring_tx_index +: 8];
-      ring_tx_index = ring_tx_index + 1;
-      if (ring_tx_index == 6 && ring_tx_chain) begin
-        ring_tx_packet = ring_tx_chained;
-        ring_tx_chain = 1'b0;
-        ring_tx_index = 0;
-      end
+    if (ring_script.size() != 0) begin
+      step = ring_script.pop_front();
+      ring_rst_n <= step[9];
+      ring_in_valid <= step[8];
+      ring_in_data <= step[7:0];
+      if (step[10])
+        ring_tx_done_edge = ring_tx_edge + 1;
+      if (step[11])
+        ring_tx_mark_edge = ring_tx_edge + 1;
     end else begin
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 8'h00;
+      ring_rst_n <= !ring_reset_request;
+      if (ring_reset_request) begin
+        ring_tx_index = 6;
+        ring_tx_start = 1'b0;
+        ring_tx_chain = 1'b0;
+      end else if (ring_tx_start && ring_tx_index == 6 && ring_high_cycles >= 2 && (!ring_tx_wait_core || core_rst_n)) begin
+        ring_tx_index = 0;
+        ring_tx_start = 1'b0;
+      end
+
+      if (ring_tx_index < 6) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_tx_packet[8 * ring_tx_index +: 8];
+        ring_tx_index = ring_tx_index + 1;
+        if (ring_tx_index == 6 && ring_tx_timed) begin
+          ring_tx_done_edge = ring_tx_edge + 1;
+          ring_tx_timed = 1'b0;
+        end
+        if (ring_tx_index == 6 && ring_tx_chain) begin
+          ring_tx_packet = ring_tx_chained;
+          ring_tx_chain = 1'b0;
+          ring_tx_index = 0;
+        end
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 8'h00;
+      end
     end
   end
+
+  function automatic void script_packet(input logic [47:0] packet, input logic [11:0] first_flags, input logic [11:0] last_flags);
+    for (int index = 0; index < 6; index++)
+      ring_script.push_back(STEP_VALID | (index == 0 ? first_flags : 12'h0) | (index == 5 ? last_flags : 12'h0) | 12'(packet[8 * index +: 8]));
+  endfunction
+
+  function automatic void script_idle(input int cycles);
+    repeat (cycles)
+      ring_script.push_back(STEP_IDLE);
+  endfunction
 
   // ring master, bytes in
   logic [47:0] ring_rx_packet = '0;
   logic [47:0] ring_rx_last = '0;
   int ring_rx_count = 0;
   int ring_rx_packets = 0;
-  bit ring_expecting = 1'b0;
+  int ring_expected = 0;
   int ring_low_cycles = 0;
+  longint ring_rx_edge = 0;
+  longint ring_rx_first_edge = 0;
+  longint ring_rx_last_first_edge = 0;
+  longint ring_rx_last_end_edge = 0;
 
   always @(posedge ring_clk) begin
+    ring_rx_edge = ring_rx_edge + 1;
     if (!failed) begin
       if (!ring_rst_n) begin
         ring_low_cycles = ring_low_cycles + 1;
@@ -469,15 +454,20 @@ module harbinger_enc_tb;
       end else begin
         ring_low_cycles = 0;
         if (ring_out_valid) begin
-          if (!ring_expecting)
+          if (ring_expected == 0)
             fail($sformatf("ring_out byte %h with no packet outstanding", ring_out_data));
+          if (ring_rx_count == 0)
+            ring_rx_first_edge = ring_rx_edge;
           ring_rx_packet[8 * ring_rx_count +: 8] = ring_out_data;
           ring_rx_count = ring_rx_count + 1;
           if (ring_rx_count == 6) begin
             ring_rx_last = ring_rx_packet;
+            ring_rx_last_first_edge = ring_rx_first_edge;
+            ring_rx_last_end_edge = ring_rx_edge;
             ring_rx_packets = ring_rx_packets + 1;
             ring_rx_count = 0;
-            ring_expecting = 1'b0;
+            if (ring_expected > 0)
+              ring_expected = ring_expected - 1;
           end
         end else if (ring_rx_count != 0) begin
           fail($sformatf("ring packet broken after %0d bytes", ring_rx_count));
@@ -485,6 +475,19 @@ module harbinger_enc_tb;
       end
     end
   end
+
+  // edges from the one that takes a command's last byte to the one that takes its response's first byte
+  int ring_response_max = -1;
+
+  function automatic void note_response(input logic [47:0] packet);
+    longint latency;
+
+    if (packet[7:0] != 8'h00 || ring_tx_done_edge <= 0)
+      return;
+    latency = ring_rx_last_first_edge - ring_tx_done_edge;
+    if (latency > ring_response_max)
+      ring_response_max = int'(latency);
+  endfunction
 
   // ring access
   bit ring_lock = 1'b0;
@@ -498,12 +501,18 @@ module harbinger_enc_tb;
     ring_lock = 1'b1;
   endtask
 
-  task automatic ring_send(input logic [47:0] packet, input bit wait_core);
-    @(negedge ring_clk);
+  task automatic ring_load(input logic [47:0] packet, input bit wait_core);
     ring_tx_packet = packet;
     ring_tx_wait_core = wait_core;
     ring_tx_start = 1'b1;
-    ring_expecting = 1'b1;
+    ring_tx_timed = 1'b1;
+    ring_tx_done_edge = 0;
+    ring_expected = 1;
+  endtask
+
+  task automatic ring_send(input logic [47:0] packet, input bit wait_core);
+    @(negedge ring_clk);
+    ring_load(packet, wait_core);
   endtask
 
   task automatic ring_sent();
@@ -524,6 +533,7 @@ module harbinger_enc_tb;
       end
     end
     reply = ring_rx_last;
+    note_response(packet);
   endtask
 
   task automatic ring_exchange(input logic [47:0] packet, output logic [47:0] reply);
@@ -628,12 +638,9 @@ module harbinger_enc_tb;
     ring_acquire();
     packets_before = ring_rx_packets;
     @(negedge ring_clk);
-    ring_tx_packet = first;
-    ring_tx_wait_core = 1'b0;
+    ring_load(first, 1'b0);
     ring_tx_chained = second;
     ring_tx_chain = !during_reply;
-    ring_tx_start = 1'b1;
-    ring_expecting = 1'b1;
     if (during_reply) begin
       while (!failed && ring_rx_count < 2 && ring_rx_packets == packets_before)
         @(negedge ring_clk);
@@ -706,6 +713,38 @@ module harbinger_enc_tb;
     if (!failed && value != 32'd64)
       fail($sformatf("CONFIG reads %h after a write answered %h, sent %0d cycles before a core reset ended", value, header, delay));
     register_write(ADDRESS_STATUS, 32'h0000_0004);
+  endtask
+
+  // a core reset pulse on the pin after a completed write. The pulse starts 20 ps after a ring_clk
+  // edge, so an 8 ns pulse and the internal reset that follows it both end before the next edge.
+  // The write must not run again, and no packet may leave the ring unasked. The ID read changes
+  // the number of commands before the write, so both states of a command toggle are covered.
+  task automatic short_core_reset(input realtime width, input logic [31:0] height, input bit id_read);
+    longint edge_before;
+    logic [31:0] value;
+
+    if (id_read)
+      register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+    register_write(ADDRESS_CONFIG, height);
+    wait_ring(3);
+    @(posedge ring_clk);
+    #0.02;
+    edge_before = ring_tx_edge;
+    core_pin_manual = 1'b1;
+    core_rst_n = 1'b0;
+    core_reset_change_time = $realtime;
+    #(width);
+    core_rst_n = 1'b1;
+    core_reset_change_time = $realtime;
+    core_pin_manual = 1'b0;
+    if (width < 10.0 && ring_tx_edge != edge_before)
+      fail($sformatf("the %0.1f ns core reset spans a ring_clk edge", width));
+
+    wait_ring(40);
+    register_access(1'b0, ADDRESS_CONFIG, 32'h0, 8'h80, value);
+    if (!failed && value != 32'd64)
+      fail($sformatf("CONFIG reads %h after a %0.1f ns core reset that followed a write of %0d, expected 64", value, width, height));
+    $display("%0.1f ns core reset after a write of %0d: CONFIG reads %0d", width, height, value);
   endtask
 
   // an ID read is answered done or not ready; which one depends on the core reset level seen across the crossing
@@ -832,6 +871,31 @@ module harbinger_enc_tb;
     end
   endfunction
 
+  // frame count, a side chunk in every frame and no reserved tag in the case itself
+  function automatic void check_expected(input string name);
+    int frames;
+    int side;
+    logic [3:0] tag;
+
+    frames = 0;
+    side = 0;
+    for (int index = 0; index < expect_total; index++) begin
+      tag = expect_memory[index][63:60];
+      if (tag == TAG_FRAME) begin
+        if (side == 0)
+          fail($sformatf("%s.exp frame %0d has no side chunk", name, frames));
+        frames++;
+        side = 0;
+      end else if (tag == TAG_SIDE) begin
+        side++;
+      end else if (tag > TAG_SIDE) begin
+        fail($sformatf("%s.exp word %0d has the reserved tag %h", name, index, tag));
+      end
+    end
+    if (frames != case_frames)
+      fail($sformatf("%s.exp holds %0d frames, %s.cfg gives %0d", name, frames, name, case_frames));
+  endfunction
+
   // loads a case with the pixel port and the checker idle
   task automatic load_case(input string name, input bit start_feed);
     int pixels;
@@ -851,6 +915,7 @@ module harbinger_enc_tb;
       fail($sformatf("%s.pix is shorter than %0d pixels or does not end with pix_eof", name, pixels));
     if (expect_memory[expect_total - 1][63:60] != TAG_FRAME)
       fail($sformatf("%s.exp is shorter than %0d words or does not end with a frame trailer", name, expect_total));
+    check_expected(name);
     find_error_pixels(pixels);
 
     @(negedge core_clk);
@@ -859,10 +924,8 @@ module harbinger_enc_tb;
     pixel_total = pixels;
     expect_next = 0;
     frames_seen = 0;
-    segment_in_frame = 0;
-    words_in_frame = 0;
     status_errors_expected = 2'b00;
-    clear_segment();
+    open_frame();
     output_discard = 1'b0;
     pixel_abort = 1'b0;
     pixel_limit = PIXEL_DEPTH;
@@ -1099,8 +1162,16 @@ module harbinger_enc_tb;
     if (!failed && (not_ready == 0 || not_ready == 31))
       fail("the writes as a core reset ends were all answered alike");
 
+    // core resets of 8 ns, between two ring_clk edges, and of 15 ns, then a frame
+    short_core_reset(8.0, 32'd128, 1'b0);
+    short_core_reset(8.0, 32'd192, 1'b1);
+    short_core_reset(15.0, 32'd128, 1'b0);
+    short_core_reset(15.0, 32'd192, 1'b1);
     ring_traffic_start();
     load_case("smoke", 1'b1);
+    wait_core(100);
+    if (!failed && pixel_accepted == 0)
+      fail("no pixel accepted within 100 cycles of a frame started after the short core resets");
     wait_pixels(pixel_total / 6);
 
     ring_traffic_stop();
@@ -1137,11 +1208,7 @@ module harbinger_enc_tb;
     ring_acquire();
     packets_before = ring_rx_packets;
     request = command(0, 1'b1, ADDRESS_CONFIG, 32'd256);
-    @(negedge ring_clk);
-    ring_tx_packet = request;
-    ring_tx_wait_core = 1'b1;
-    ring_tx_start = 1'b1;
-    ring_expecting = 1'b1;
+    ring_send(request, 1'b1);
     @(negedge core_clk);
     core_reset_request = 1'b0;
     pixel_feed = 1'b1;
@@ -1166,8 +1233,96 @@ module harbinger_enc_tb;
     @(negedge ring_clk);
     ring_reset_request = 1'b1;
     wait_ring(8);
-    ring_expecting = 1'b0;
+    ring_expected = 0;
     ring_lock = 1'b0;
+  endtask
+
+  // a CONFIG write of 256 with 00 in every even byte and 81 in every odd one. A node that takes any
+  // later byte of it for a header sees another CONFIG write of 256, or a response to pass on.
+  localparam logic [47:0] CUT_PACKET = 48'h81_00_81_00_81_00;
+
+  task automatic script_begin();
+    ring_acquire();
+    @(negedge ring_clk);
+    ring_expected = 0;
+    ring_tx_done_edge = 0;
+  endtask
+
+  // runs the script with no reply expected, then checks that CONFIG and the error bits are unchanged
+  task automatic script_without_reply(input string label);
+    logic [47:0] reply;
+
+    while (ring_script.size() != 0)
+      @(negedge ring_clk);
+    wait_ring(12);
+    ring_lock = 1'b0;
+    ring_exchange(command(0, 1'b0, ADDRESS_CONFIG, 32'h0), reply);
+    if (!failed && reply != {32'd64, 8'h01, 8'h80})
+      fail($sformatf("CONFIG read after %s answered %s, expected 64", label, packet_text(reply)));
+    ring_exchange(command(0, 1'b0, ADDRESS_STATUS, 32'h0), reply);
+    if (!failed && (reply[15:0] != 16'h0280 || reply[23:16] != 8'h00))
+      fail($sformatf("STATUS read after %s answered %s, expected no error", label, packet_text(reply)));
+  endtask
+
+  // the port rises after edge 8 of the script, so the byte of step 10 is the first one sampled
+  // after the internal reset, and the first covered bytes of the packet fall in the reset
+  task automatic ring_reset_before_packet(input int covered);
+    int index;
+
+    script_begin();
+    for (int step = 0; step < 20; step++) begin
+      index = step - (10 - covered);
+      if (index >= 0 && index < 6)
+        ring_script.push_back((step >= 8 ? STEP_VALID : STEP_RESET | 12'h100) | 12'(CUT_PACKET[8 * index +: 8]));
+      else
+        ring_script.push_back(step >= 8 ? STEP_IDLE : STEP_RESET);
+    end
+    script_without_reply($sformatf("a write whose first %0d bytes came in a ring reset", covered));
+  endtask
+
+  // the port falls for width cycles from step start while the packet comes in
+  task automatic ring_reset_in_packet(input int start, input int width);
+    script_begin();
+    for (int step = 0; step < 16; step++) begin
+      if (step < 6)
+        ring_script.push_back((step >= start && step < start + width ? STEP_RESET | 12'h100 : STEP_VALID) | 12'(CUT_PACKET[8 * step +: 8]));
+      else
+        ring_script.push_back(STEP_IDLE);
+    end
+    script_without_reply($sformatf("a write cut by a %0d-cycle ring reset from its byte %0d", width, start));
+  endtask
+
+  // the first bytes of a packet, a gap, then a CONFIG read that must be answered alone
+  task automatic partial_then_read(input int bytes);
+    logic [47:0] request;
+    logic [47:0] reply;
+    int packets_before;
+
+    request = command(0, 1'b0, ADDRESS_CONFIG, 32'h0);
+    script_begin();
+    packets_before = ring_rx_packets;
+    for (int index = 0; index < bytes; index++)
+      ring_script.push_back(STEP_VALID | 12'(CUT_PACKET[8 * index +: 8]));
+    script_idle(1);
+    script_packet(request, 12'h0, STEP_LAST);
+    ring_expected = 1;
+    ring_receive(packets_before, request, reply);
+    wait_ring(12);
+    ring_lock = 1'b0;
+    if (!failed && reply != {32'd64, request[15:8], 8'h80})
+      fail($sformatf("CONFIG read one cycle after a packet cut after byte %0d answered %s", bytes - 1, packet_text(reply)));
+  endtask
+
+  // six bytes with a gap after byte bytes - 1
+  task automatic split_packet(input int bytes);
+    script_begin();
+    for (int index = 0; index < 6; index++) begin
+      if (index == bytes)
+        script_idle(1);
+      ring_script.push_back(STEP_VALID | 12'(CUT_PACKET[8 * index +: 8]));
+    end
+    script_idle(8);
+    script_without_reply($sformatf("a write with a gap after byte %0d", bytes - 1));
   endtask
 
   task automatic test_ring_reset();
@@ -1191,9 +1346,7 @@ module harbinger_enc_tb;
     request = command(0, 1'b0, ADDRESS_CONFIG, 32'h0);
     @(negedge ring_clk);
     ring_reset_request = 1'b0;
-    ring_tx_packet = request;
-    ring_tx_start = 1'b1;
-    ring_expecting = 1'b1;
+    ring_load(request, 1'b0);
     ring_receive(packets_before, request, reply);
     ring_lock = 1'b0;
     if (!failed && reply != {32'd64, request[15:8], 8'h80})
@@ -1213,14 +1366,25 @@ module harbinger_enc_tb;
     request = command(1, 1'b0, ADDRESS_ID, 32'h0);
     @(negedge ring_clk);
     ring_reset_request = 1'b0;
-    ring_tx_packet = request;
-    ring_tx_start = 1'b1;
-    ring_expecting = 1'b1;
+    ring_load(request, 1'b0);
     ring_receive(packets_before, request, reply);
     ring_lock = 1'b0;
     if (!failed && reply != command(0, 1'b0, ADDRESS_ID, 32'h0))
       fail($sformatf("forward in the first cycle after the ring reset came back as %s", packet_text(reply)));
     $display("ring reset during a reply at pixel %0d of %0d", pixel_accepted, pixel_total);
+
+    // writes cut by a ring reset, partial and split packets, none of which may run or be answered
+    for (int covered = 1; covered <= 6 && !failed; covered++)
+      ring_reset_before_packet(covered);
+    for (int start = 0; start <= 2 && !failed; start++) begin
+      ring_reset_in_packet(start, 1);
+      ring_reset_in_packet(start, 2);
+    end
+    for (int bytes = 1; bytes <= 5 && !failed; bytes++) begin
+      partial_then_read(bytes);
+      split_packet(bytes);
+    end
+    $display("cut, partial and split packets dropped at pixel %0d of %0d", pixel_accepted, pixel_total);
 
     register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
     ring_traffic_start();
@@ -1257,9 +1421,62 @@ module harbinger_enc_tb;
     check_frames_register();
   endtask
 
+  // a CONFIG read, then gap idle cycles and a second packet. The second packet must be dropped when
+  // its first byte comes two or more edges before the edge that takes the reply's last byte, and
+  // taken when it comes after that edge. Either is accepted in between.
+  task automatic second_packet(input int gap, input logic [31:0] height, output bit taken);
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] answer;
+    logic [47:0] reply;
+    int packets_before;
+    longint reply_end;
+    longint second_start;
+
+    first = command(0, 1'b0, ADDRESS_CONFIG, 32'h0);
+    if (gap % 2 == 0) begin
+      second = command(0, 1'b1, ADDRESS_CONFIG, 32'd320);
+      answer = second | 48'h80;
+    end else begin
+      second = command(1, 1'b0, ADDRESS_ID, 32'hDEAD_BEEF);
+      answer = command(0, 1'b0, ADDRESS_ID, 32'hDEAD_BEEF);
+    end
+
+    script_begin();
+    packets_before = ring_rx_packets;
+    script_packet(first, 12'h0, STEP_LAST);
+    script_idle(gap);
+    script_packet(second, STEP_MARK, 12'h0);
+    ring_expected = 2;
+    ring_receive(packets_before, first, reply);
+    reply_end = ring_rx_last_end_edge;
+    if (!failed && reply != {height, first[15:8], 8'h80})
+      fail($sformatf("CONFIG read followed %0d cycles later by %s answered %s", gap, packet_text(second), packet_text(reply)));
+    wait_ring(100);
+    second_start = ring_tx_mark_edge;
+    taken = ring_rx_packets == packets_before + 2;
+    ring_expected = 0;
+    ring_lock = 1'b0;
+    if (failed)
+      return;
+    if (ring_rx_packets > packets_before + 2)
+      fail($sformatf("%0d packets came out for a read and one more packet", ring_rx_packets - packets_before));
+    else if (taken && second_start <= reply_end - 2)
+      fail($sformatf("%s that came %0d edges before the end of a reply was taken and answered %s", packet_text(second), reply_end - second_start, packet_text(ring_rx_last)));
+    else if (!taken && second_start > reply_end)
+      fail($sformatf("%s that came %0d edges after the end of a reply was dropped", packet_text(second), second_start - reply_end));
+    else if (taken && ring_rx_last != answer)
+      fail($sformatf("%s sent after a reply answered %s", packet_text(second), packet_text(ring_rx_last)));
+    register_expect(ADDRESS_CONFIG, taken && gap % 2 == 0 ? 32'd320 : height, 32'hFFFF_FFFF);
+    if (taken && gap % 2 == 0)
+      register_write(ADDRESS_CONFIG, height);
+  endtask
+
   task automatic test_registers();
     logic [47:0] reply;
     logic [31:0] value;
+    bit taken;
+    string outcome;
 
     register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
     register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
@@ -1322,6 +1539,13 @@ module harbinger_enc_tb;
     if (!failed && reply != command(0, 1'b0, ADDRESS_ID, 32'h0))
       fail($sformatf("forward followed at once by a write came back as %s", packet_text(reply)));
     register_expect(ADDRESS_CONFIG, 32'd192, 32'hFFFF_FFFF);
+
+    // a second packet at every offset from the end of a read through its reply
+    for (int gap = 0; gap <= 16 && !failed; gap++) begin
+      second_packet(gap, 32'd192, taken);
+      outcome = {outcome, taken ? "t" : "d"};
+    end
+    $display("packets after a read at gaps 0 to 16: %s (d dropped, t taken)", outcome);
 
     // back-to-back accesses, each read right after the write it checks
     for (int step = 1; step <= 4 && !failed; step++) begin
@@ -1406,8 +1630,10 @@ module harbinger_enc_tb;
     wait_core(300);
     if (!failed && (expect_next != expect_total || frames_seen != case_frames))
       fail($sformatf("%s ended at word %0d of %0d, frame %0d of %0d", case_name, expect_next, expect_total, frames_seen, case_frames));
+    if (!failed && ring_response_max >= 0)
+      $display("FIGURE ring_response_cycles %0d", ring_response_max);
     if (!failed) begin
-      $display("%s: %0d frames, %0d segments, %0d words checked in %0d core cycles", test, frames_total, segments_seen, words_seen, cycle);
+      $display("%s: %0d frames, %0d words checked in %0d core cycles", test, frames_total, words_seen, cycle);
       $display("BENCH PASS");
     end
     $finish;
