@@ -135,7 +135,9 @@ and the other four are R17 to R20.
        to 4 top rows are parked and moved once the parent has read the old
        word.
      - Tree coder's own test against the model's record words (327,680
-       records); testbench runs ``textured``, ``tall`` and ``frames2``.
+       records); testbench runs ``textured`` (cases ``tall`` and
+       ``alternating``, in which every LH and HH parent MQD of levels 1 to 4
+       differs from the next top row's in the same columns) and ``frames2``.
    * - R14
      - A cascade advances one level every four cycles in ``lift_l25``, and the
        tree coder takes the next level-1 event only after the cascade's last

@@ -1020,6 +1020,12 @@ module harbinger_enc_tb;
     register_expect(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
     register_expect(ADDRESS_CONFIG, 32'd64, 32'hFFFF_FFFF);
     check_frames_register();
+
+    // every parent MQD differs from the next top row in the same columns
+    register_write(ADDRESS_CONFIG, 32'd128);
+    run_case("alternating");
+    wait_core(200);
+    check_frames_register();
   endtask
 
   task automatic test_frames2();
