@@ -30,6 +30,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["cod_tkeep[0]", "cod_tkeep[1]", "cod_tkeep[2]", "cod_tkeep[3]", "cod_tkeep[4]", "cod_tkeep[5]", "cod_tkeep[6]", "cod_tkeep[7]"]
+reason = "every beat holds at least its first word, so the low half of cod_tkeep is always set"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_*"]
