@@ -299,6 +299,7 @@ module harbinger_enc_tb;
   logic [127:0] held_data = '0;
   logic [15:0] held_keep = '0;
   bit held_last = 1'b0;
+  bit reset_acted = 1'b0;
 
   always @(posedge core_clk) begin
     if (!failed) begin
@@ -306,6 +307,10 @@ module harbinger_enc_tb;
         core_low_cycles = core_low_cycles + 1;
       else
         core_low_cycles = 0;
+
+      // outputs carry the power-up state until the synchronized reset has reached the flops
+      if (core_low_cycles >= 4)
+        reset_acted = 1'b1;
 
       if (cycle > watchdog_cycles)
         fail($sformatf("watchdog: %0d core cycles, %s pixel %0d of %0d, word %0d of %0d", cycle, case_name, pixel_accepted, pixel_total, expect_next, expect_total));
@@ -319,7 +324,7 @@ module harbinger_enc_tb;
         fail("cod_tvalid high after a core reset with no pixel given");
 
       // stream stability
-      if (core_low_cycles == 0 && held_valid && !held_ready) begin
+      if (reset_acted && core_low_cycles == 0 && held_valid && !held_ready) begin
         if (!cod_tvalid)
           fail("cod_tvalid fell before the beat was taken");
         else if (cod_tdata != held_data || cod_tkeep != held_keep || cod_tlast != held_last)
@@ -332,7 +337,7 @@ module harbinger_enc_tb;
       held_last = cod_tlast;
 
       // beats
-      if (cod_tvalid && cod_tready && !output_discard) begin
+      if (reset_acted && cod_tvalid && cod_tready && !output_discard) begin
         if (cod_tkeep != 16'hFFFF && cod_tkeep != 16'h00FF)
           fail($sformatf("%s: cod_tkeep %h", frame_label(), cod_tkeep));
         else if (cod_tkeep == 16'h00FF && !cod_tlast)
@@ -442,6 +447,7 @@ module harbinger_enc_tb;
   longint ring_rx_first_edge = 0;
   longint ring_rx_last_first_edge = 0;
   longint ring_rx_last_end_edge = 0;
+  bit ring_reset_acted = 1'b0;
 
   always @(posedge ring_clk) begin
     ring_rx_edge = ring_rx_edge + 1;
@@ -449,9 +455,11 @@ module harbinger_enc_tb;
       if (!ring_rst_n) begin
         ring_low_cycles = ring_low_cycles + 1;
         ring_rx_count = 0;
+        if (ring_low_cycles >= 4)
+          ring_reset_acted = 1'b1;
         if (ring_low_cycles >= 4 && ring_out_valid)
           fail("ring_out_valid high while the ring is in reset");
-      end else begin
+      end else if (ring_reset_acted) begin
         ring_low_cycles = 0;
         if (ring_out_valid) begin
           if (ring_expected == 0)
