@@ -68,9 +68,3 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted at any time, each through its own two-flop reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the tester holds both reset pins inactive, so they carry no edge to synchronize"
