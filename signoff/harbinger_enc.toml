@@ -1,5 +1,7 @@
 include = "signoff/harbinger_enc.limits.toml"
 design = "design.json"
+# 137,000 instances: every tool gets three times its default time
+patience = 3
 
 [vars]
 results = "build/orfs/results/asap7/harbinger_enc/base"
