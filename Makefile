@@ -12,9 +12,12 @@ VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# the routing stages read flow/route.mk, which includes flow/config.mk
+ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: synth floorplan place cts route final report-place report-cts check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
+.PHONY: synth floorplan place cts grt route final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -44,14 +47,31 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/cts flow/route.mk flow/global_route.tcl -- $(DONT_USE_CELLS)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS_ROUTE) do-5_1_grt
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/route flow/final.tcl
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS_ROUTE) do-final do-gds
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
-
-route final:
-	@echo "make $@: the flow is written through the clock tree; routing and the final stage come next" >&2
-	@exit 1
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # timing, congestion and a picture of the placed design, and of the design with its clock tree
 report-place: place
@@ -59,6 +79,22 @@ report-place: place
 
 report-cts: cts
 	$(ORFS) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=4_cts
+
+# latency by clock, gate and SRAM, skew, and the hold, delay and clock cells, after the tree;
+# CLOCK_STAGE=6_final reads the final database with its extracted parasitics
+CLOCK_STAGE ?= 4_cts
+report-clock: cts
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/clock_report.tcl REPORT_STAGE=$(CLOCK_STAGE) RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
+
+# timing on global-route parasitics and overflow, to judge a change before detailed routing
+report-grt: grt
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
+
+# timing at both corners on extracted parasitics, overflow, router markers and a picture;
+# ROUTE_STAGE=6_final reads the final database and its parasitics
+ROUTE_STAGE ?= 5_route
+report-route: route
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=$(ROUTE_STAGE) RUN_LOG_NAME_STEM=$(ROUTE_STAGE)_report
 
 # floorplan targets: utilization, keep-outs, pin sides, macro orientation, layers, chains
 check-floorplan: place

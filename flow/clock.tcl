@@ -1,3 +1,83 @@
+global sram_clocks
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# nets of the tree below a clock net, through its buffers, that clock registers
+proc clock_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each SRAM gets a leaf buffer of its own, fed from the net above the leaf nearest to its clock
+# pin, so that it is clocked at the depth of its registers. Its pin takes 25 fF, which would
+# slow a shared leaf by some 50 ps.
+set index 0
+foreach pair $sram_clocks {
+  lassign $pair inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  lassign [center [$pin getBBox]] x y
+  set nearest ""
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    lassign [center [[[$leaf getFirstOutput] getInst] getBBox]] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock: no register tree below $net_name for $inst_name"
+  }
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set parent [[$leaf_buffer getFirstInput] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
+  set macro [$inst getBBox]
+  set width [[$leaf_buffer getMaster] getWidth]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] - 2 * $dbu - $width}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + 2 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $parent
+  [$buffer getFirstOutput] connect $net
+  $pin connect $net
+  puts "clock: $inst_name on clkbuf_sram_$index, fed from [$parent getName]"
+  incr index
+}
+global_connect
+
 # port budgets count from the mean clock arrival, so the SDC is read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -10,7 +90,74 @@ estimate_parasitics -placement
 
 # the ring's 300 ps of hold uncertainty costs few cells with the HB delay cells, which the platform bars
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+repair_timing_helper -setup
+
+# The ring's hold paths need some seven delay cells each. repair_timing put them right after the
+# launching flop, where they also delayed the held words that cross to the core under a 1 ns max
+# delay (-40 ps). They go in here instead, at the latest pin of each path that has the setup slack
+# for them, which a crossing path does not.
+proc slack {pin side} {
+  set value [get_property $pin slack_$side]
+  return [expr {[string is double -strict $value] ? $value : 1e9}]
+}
+
+set margin $::env(HOLD_SLACK_MARGIN)
+set ring_delay 40.0
+set ring_cells 0
+set ring_pins 0
+foreach endpoint [all_registers -clock ring_clk -data_pins] {
+  set slack [slack $endpoint min]
+  if {$slack >= $margin} continue
+  set count [expr {int(ceil(($margin + 5.0 - $slack) / $ring_delay))}]
+  set target $endpoint
+  for {set depth 0} {$depth < 6 && [slack $target max] < 4 * $count * $ring_delay} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $target] -filter "direction == output"]
+    if {[llength $driver] != 1
+        || [regexp {^(SDF|DFF|DHL|DLL)} [[[[sta::sta_to_db_pin $driver] getInst] getMaster] getName]]} {
+      set target ""
+      break
+    }
+    set worst ""
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {$worst eq "" || [slack $input min] < [slack $worst min]} {
+        set worst $input
+      }
+    }
+    set target $worst
+  }
+  if {$target eq "" || [slack $target max] < 4 * $count * $ring_delay} {
+    puts "clock: no place for ring hold cells before [get_full_name $endpoint]"
+    continue
+  }
+  lassign [center [[sta::sta_to_db_pin $target] getBBox]] x y
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $target] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ring_hold_$ring_cells -net_name ring_hold_net_$ring_cells
+    incr ring_cells
+  }
+  incr ring_pins
+}
+puts "clock: $ring_cells ring hold cells before $ring_pins pins"
+
+# One call of repair_timing passes once over the failing endpoints and adds one cell to each,
+# and stops early when it backs out a cell, so it is called until hold stops improving.
+for {set round 1} {$round <= 12} {incr round} {
+  set worst [worst_slack -min]
+  set total [sta::total_negative_slack -min]
+  if {$worst >= $::env(HOLD_SLACK_MARGIN)} break
+  repair_timing_helper -hold
+  puts "clock: hold round $round, worst slack [format %.1f $worst] to [format %.1f [worst_slack -min]] ps,\
+    total [format %.0f $total] to [format %.0f [sta::total_negative_slack -min]] ps"
+  if {[worst_slack -min] <= $worst + 0.5 && [sta::total_negative_slack -min] <= 0.98 * $total} break
+}
+
+# hold cells can cost setup on shared paths
+if {[worst_slack -max] < 0} {
+  repair_timing_helper -setup
+}
+puts "clock: setup worst slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
 detailed_placement
 check_placement -verbose
 global_connect

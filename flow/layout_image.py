@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, image = sys.argv[1], sys.argv[2]
+routed = sys.argv[3:] == ["routed"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # technology and cell abstracts, then the placed design
@@ -34,8 +35,12 @@ index = view.load_layout(definition, options, True)
 layout = view.cellview(index).layout()
 view.max_hier()
 
-# macros dark, cells light, keep-outs hatched, the M9 mesh on top
+# macros dark, cells light, keep-outs hatched, wires if routed, the M9 mesh on top
 styles = [("OUTLINE", "#808080", 1), ("PLACEMENT_BLK", "#e8a040", 5), ("M9", "#9fb4e8", 1)]
+if routed:
+    # signal layers under the mesh, lower layers first
+    styles[2:2] = [("M2", "#c8e6c9", 1), ("M3", "#a5d6a7", 1), ("M4", "#ffe0b2", 1), ("M5", "#ffcc80", 1),
+                   ("M6", "#f8bbd0", 1), ("M7", "#ce93d8", 1)]
 view.clear_layers()
 for info in layout.layer_infos():
     for name, color, pattern in styles:

@@ -8,15 +8,20 @@ picture), ``make check-floorplan`` and the early and placed sign-off checks.
 Timing at placement uses ideal clocks, so hold figures before the clock tree
 show the margin that hold repair must add, not a result. ``make cts`` and
 ``make report-cts`` do the same after the clock tree, with propagated
-clocks. The records beside
+clocks, and ``make report-clock`` gives the tree's latencies by clock gate
+and its hold and delay cells. ``make grt`` and ``make report-grt`` stop at
+global routing, where a change is judged before detailed routing.
+``make route`` and ``make report-route`` (timing on extracted parasitics read
+at each corner, overflow, the router's markers and a picture) follow, and
+``make final`` writes the final database and the GDS. The records beside
 this file give the cause and fix of each run that decided something.
 
 Synthesis is flat at 1.0 ns with an empty adder map, ``-noabc`` and LVT, RVT
 and SLVT cells (LVT first), for LANES = 6 unless stated. Slack is in ps.
 Area is the cell area in um2 without the macros (10,885 um2), after
-placement, or after synthesis for a run that stopped there. Cells are the
-placed instances with taps and macros, or the synthesized cells where so
-marked.
+the last stage reached, or after synthesis for a run that stopped there.
+Cells are the placed instances with taps and macros, or the synthesized
+cells where so marked.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +152,45 @@ marked.
      - not run
      - n/a
      - 137,003
+   * - 013a designed clock tree
+     - clock tree
+     - -40.3
+     - -89.6
+     - +8.9
+     - 0
+     - not run
+     - n/a
+     - 132,018
+   * - 013b ring hold cells at the path ends
+     - clock tree
+     - -0.9
+     - -2.9
+     - +8.9
+     - 0
+     - not run
+     - 17,698
+     - 132,653
+   * - 014 side-stream netlist, ``383c544``
+     - global route
+     - +9.8
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 18,468
+     - 136,721
+   * - 015 global route of 013b
+     - global route (detailed route stopped at 20%)
+     - -0.7
+     - -0.9
+     - +9.5
+     - 0
+     - not run
+     - 17,775
+     - 133,408
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
 the clock tree the worst ``core_clk`` hold path misses by 15 to 19 ps at an
-SRAM input.
+SRAM input. From run 013 on, the clock stage repairs hold to the flow's 10 ps
+margin, and the figures are the fast corner's after that repair.
