@@ -188,6 +188,15 @@ cells where so marked.
      - not run
      - 17,775
      - 133,408
+   * - 016 detailed route of 014
+     - detailed route
+     - +14.9
+     - 0
+     - -1.7
+     - 0
+     - 0 router markers; deck not finished
+     - n/a
+     - 136,721 and fillers
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

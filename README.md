@@ -10,7 +10,7 @@ AXI4-Stream. A byte-wide register ring on its own clock configures it. The
 block is one flat level, `harbinger_enc`, with eleven SRAM macros. It is not
 signed off.
 
-![Placed design, run 011](runs/011_placed.png)
+![Routed design, run 016](runs/016_routed.png)
 
 The documents are in `doc/`: the specification with the floorplan and the
 clocking (`doc/specification.rst`), the ports and registers
@@ -20,42 +20,56 @@ The runs of the flow and their records are in `runs/`.
 
 ## Targets and results
 
-Figures are from commit `5b98e3f` (CI run on a fresh clone) unless a row
-names another run. Sign-off beyond the lock, design, bench, mutant, coverage
-and early checks has not been run: the flow stops at global placement, with
-a first clock-tree trial after it.
+Function figures are from commit `c4ed491` unless a row names another.
+Layout figures are from runs 014 and 016 (commit `383c544`, the same RTL),
+which reached a routed database with no router marker. The block is flat,
+so its sign-off timing is flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | testbench run `workload` |
-| Testbench | twelve runs pass, under 40 s | 12 of 12 pass, runs about 30 s (46 s with the build) | `signoff run --only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.1%, 99.0% | `signoff run --only coverage` |
+| Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (commit `383c544`); three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.16%, 98.95% (commit `383c544`) | `signoff run --only coverage` |
+| Gate-level testbench | every run on both netlists, random starts | synthesized and placed netlists of run 014: every run passes from two random starts and from all ones; the third start failed in the testbench's monitor before reset, which is fixed, and five runs from it pass since | `signoff run --only gatesim` with the placed database |
+| Netlist against synthesis | proved equal | pass on the final netlist of run 016 | `signoff run --only equiv` |
+| Netlist against RTL | proved equal | fails: 3,307 of 19,739 registers unproved, see below | `signoff run --only rtl` |
 | Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
-| Model round trip | lossless | 80 of 80 frames, both revisions | `python3 model/check.py` |
-| Core clock at SS with 5% OCV, 30 ps | WNS within -50 ps at placement | +37.1 ps, TNS 0, with scan flops and clock gates | run 011 |
-| Hold at FF | met after repair | ring_clk -76.2 ps, core_clk +19.0 ps after a first clock tree | run 008 |
-| Instances | about 50,000 | 118,477 placed | run 011 |
-| Utilization at the floorplan | 56% | 56.1% | run 011, `make check-floorplan` |
-| Core aspect ratio | 1.6:1 | 275.7 x 172.0 um | run 011 |
+| Model round trip | lossless | every round trip of `python3 model/check.py`, both revisions | `python3 model/check.py` |
+| Coding efficiency | none given | 0.15 bits per pixel for a flat frame, 18.2 for the textured case | `python3 model/efficiency.py` |
+| Core clock at SS with 5% OCV, 30 ps | slack not negative | +26.3 ps at placement, +9.8 ps at global route, +14.9 ps routed | runs 014, 016 |
+| Instances | about 50,000 | 136,721 routed, without fillers | runs 014, 016 |
+| Utilization at the floorplan | 56% | 56.1% | run 014, `make check-floorplan` |
+| Core aspect ratio | 1.6:1 | 281.9 x 176.0 um | run 014 |
 | Pin sides | pix west, cod east, ring south | pass | `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route | run 011 |
-| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 18,336 scan flops, shift passes | run 011, `make scan-shift` |
-| SLVT share | at most 35% | 5.8% | `checks/cell_mix.tcl` on run 011 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, routing | clean | not run | |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | runs 014, 016 |
+| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,545 scan flops | run 014, `make check-floorplan` |
+| SLVT share | at most 35% | 5.8% | `checks/cell_mix.tcl` on run 014 |
+| Static IR drop | 2% per rail | the flow's own analysis of run 016 reads 3.54% on VDD and 3.65% on VSS at SS; sign-off's figure not yet read | run 016, `make final` |
+| LVS | clean | pass | run 016, `signoff run --only lvs` |
+| DRC | clean | not finished: the deck runs in 111 windows, about 1.5 hours on 3 threads | run 016 |
+| Router markers, antennas | none | 0 markers, 0 antenna violations in the flow; sign-off's routing check not finished | run 016 |
+| Setup and hold in both modes at SS, TT and FF | slack not negative | setup met in every mode and corner (+14.9 ps); hold misses by 2.1 ps at FF on two endpoints (`core_rst_n` into its synchronizer); clocks, constraints and exceptions pass | run 016, `signoff run --only timing` |
+| Slew | at most 0.32 ns | 46 pins over at SS, 71 at FF (worst 0.364 ns) | run 016, `signoff run --only timing` |
 
 The design is more than twice the planned 50,000 instances. Run 002 and
 `doc/design_review.rst` (finding R15) give where the cells go. No lane count
 reaches the budget, and four lanes miss the rate (2.0746 cycles per pixel),
 so six lanes are kept (run 004).
 
+The RTL check fails because synthesis merges registers that the three
+components' `lift_l1` and `lift_l25` instances hold in common (the column
+counters of units that run in lockstep), and the registers merged away have
+no partner in the netlist. The netlist itself is proved equal to the
+synthesized one, and the testbench passes on it.
+
 ## Work items
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, the instance count is more than twice the budget (review R15), and ``lift_l25_state`` synthesizes differently from its RTL (review R16) |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: scan and coverage done, a first clock-tree trial (run 008); no routing, GDS, power or full sign-off yet, and no RTL freeze |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, and the instance count is more than twice the budget (review R15) |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014 and 016), sign-off's timing, LVS and logic checks read; DRC, power, IR drop and gate-level simulation of the final netlist not finished, hold and slew misses and IR drop open (`signoff/pending`), and the RTL is not frozen |
+| Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before |
 
 ## Tools
 
@@ -68,10 +82,13 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the model's checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its bad input |
+| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the model's checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its bad input |
+| `bash checks/lint.sh` | both Yosys front ends: multiple drivers, loops, latches |
 | `python3 model/check.py` | reference model: round trips, bounds, counts |
 | `python3 model/cases.py` | regenerates the testbench vectors in `tests/cases/` |
+| `python3 model/efficiency.py` | bits per pixel of the bitstream on five inputs |
 | `make place` | synthesis, floorplan and global placement |
-| `make report-place` | timing, congestion and a picture of the placed design |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, final database and GDS |
+| `make report-place`, `make report-cts`, `make report-clock` | timing, congestion, clock latencies and a picture at each stage |
 | `bash checks/fourstate.sh` | four-state reset check in Icarus |
 | `CHECK_ODB=... openroad -exit checks/cell_mix.tcl` | cell flavors and the SLVT share of a database |
