@@ -53,7 +53,7 @@ the ECO stage on the routed database, which is not written yet.
 
 The picture is ``016_routed.png``.
 
-``make final`` wrote the final database and the GDS (its report step alone took 10.9 minutes). Its own
+``make final`` wrote the final database and the GDS in 13 minutes. Its own
 drop analysis, with M8 and M9 given the extraction rules' resistance, reads
 3.54% on VDD and 3.65% on VSS at SS, against the specification's 2%::
 
