@@ -72,12 +72,17 @@ its own ``--out``)::
    PASS  corners, parasitics, clocks, sdc, constrained, exceptions
    PASS  placement, structure, grid, equiv, macros, crossings
    PASS  lvs          7 of 7 items passed, 485 s
+   PASS  power        4 of 4 items passed, 969 s
+   PASS  ir           2 of 2 items passed, 1547 s
    figures: setup_slack_ns=0.014881 hold_slack_ns=-0.00211 timed_endpoints=80690
 
 Setup is met in both modes at SS, TT and FF. Hold at FF misses on the two
 paths from ``core_rst_n`` into the first stage of its synchronizer, and the
 slew limit of 0.32 ns is exceeded on 46 to 71 pins. Both are left to an ECO
-stage on the routed database. The DRC deck (111 windows), power, IR drop and
-the routing and antenna checks had not finished when this record was
-written, and gate-level simulation of the final netlist was stopped to free
+stage on the routed database. Sign-off's drop analysis, at the workload's
+99.0 mW at TT with the macro powers and fed at the M9 block pins, reads
+1.83% on VDD and 1.68% on VSS, within the 2% limit. The flow's own figure
+above is taken at SS with its own power estimate, so the two differ. The DRC
+deck (111 windows) and the routing and antenna checks had not finished when
+this record was written, and gate-level simulation of the final netlist was stopped to free
 memory for them. The open items stand in ``signoff/pending``.

@@ -45,7 +45,8 @@ so its sign-off timing is flat timing.
 | Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | runs 014, 016 |
 | Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,545 scan flops | run 014, `make check-floorplan` |
 | SLVT share | at most 35% | 5.8% | `checks/cell_mix.tcl` on run 014 |
-| Static IR drop | 2% per rail | the flow's own analysis of run 016 reads 3.54% on VDD and 3.65% on VSS at SS; sign-off's figure not yet read | run 016, `make final` |
+| Static IR drop | 2% per rail | 1.83% on VDD, 1.68% on VSS at the workload's 99.0 mW (TT, with the macro powers); the flow's own analysis at SS reads 3.54% and 3.65% | run 016, `signoff run --only power,ir` |
+| Power | none given | 99.0 mW on the testbench's workload run at 1.0 GHz, TT | run 016, `signoff run --only power` |
 | LVS | clean | pass | run 016, `signoff run --only lvs` |
 | DRC | clean | not finished: the deck runs in 111 windows, about 1.5 hours on 3 threads | run 016 |
 | Router markers, antennas | none | 0 markers, 0 antenna violations in the flow; sign-off's routing check not finished | run 016 |
