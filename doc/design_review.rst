@@ -171,8 +171,9 @@ and the other four are R17 to R20.
      - Fixed: ``slot`` is assigned in one always block. ``checks/lint.sh``
        reads the RTL with both Yosys front ends and fails on any signal with
        more than one driver, and on the old block it does.
-     - ``checks/lint.sh`` in CI. Gate-level simulation and equivalence are not
-       run yet.
+     - ``checks/lint.sh`` in CI. The testbench passes on the synthesized
+       netlist of commit ``383c544``, and its final netlist is proved equal to
+       the synthesized one (runs 014 and 016).
    * - R17
      - In revision 1, a level-1 group with top half (5, 0) and bottom half
        (0, 0) has m_top = 3, m_bot = 0 and m_P = 3. Marking the bottom half

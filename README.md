@@ -70,7 +70,7 @@ synthesized one, and the testbench passes on it.
 |---|---|
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, and the instance count is more than twice the budget (review R15) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014 and 016), sign-off's timing, LVS and logic checks read; DRC, power, IR drop and gate-level simulation of the final netlist not finished, hold and slew misses and IR drop open (`signoff/pending`), and the RTL is not frozen |
-| Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before |
+| Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 
 ## Tools
 
