@@ -171,8 +171,10 @@ and the other four are R17 to R20.
      - Fixed: ``slot`` is assigned in one always block. ``checks/lint.sh``
        reads the RTL with both Yosys front ends and fails on any signal with
        more than one driver, and on the old block it does.
-     - ``checks/lint.sh`` in CI. The testbench passes on the synthesized
-       netlist of commit ``383c544``, and its final netlist is proved equal to
+     - ``checks/lint.sh`` in CI. Every testbench run passes on the
+       synthesized netlist of commit ``383c544`` from all ones and from two of
+       three random starts (the third failed in the testbench's monitor
+       before reset, since fixed), and its final netlist is proved equal to
        the synthesized one (runs 014 and 016).
    * - R17
      - In revision 1, a level-1 group with top half (5, 0) and bottom half
