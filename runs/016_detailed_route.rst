@@ -71,6 +71,8 @@ its own ``--out``)::
            fail hold/func/FF: -0.00211 ns (at least 0), core_rst_n to u_core_reset_sync.stage1$_DFF_P_/D
    PASS  corners, parasitics, clocks, sdc, constrained, exceptions
    PASS  placement, structure, grid, equiv, macros, crossings
+   PASS  routing      6 of 6 items passed, 1740 s
+   N/A   antenna (no antenna rule in the technology LEF)
    PASS  lvs          7 of 7 items passed, 485 s
    PASS  power        4 of 4 items passed, 969 s
    PASS  ir           2 of 2 items passed, 1547 s
@@ -83,6 +85,5 @@ stage on the routed database. Sign-off's drop analysis, at the workload's
 99.0 mW at TT with the macro powers and fed at the M9 block pins, reads
 1.83% on VDD and 1.68% on VSS, within the 2% limit. The flow's own figure
 above is taken at SS with its own power estimate, so the two differ. The DRC
-deck (111 windows) and the routing and antenna checks had not finished when
-this record was written, and gate-level simulation of the final netlist was stopped to free
+deck (111 windows) had not finished when this record was written, and gate-level simulation of the final netlist was stopped to free
 memory for them. The open items stand in ``signoff/pending``.

@@ -49,7 +49,7 @@ so its sign-off timing is flat timing.
 | Power | none given | 99.0 mW on the testbench's workload run at 1.0 GHz, TT | run 016, `signoff run --only power` |
 | LVS | clean | pass | run 016, `signoff run --only lvs` |
 | DRC | clean | not finished: the deck runs in 111 windows, about 1.5 hours on 3 threads | run 016 |
-| Router markers, antennas | none | 0 markers, 0 antenna violations in the flow; sign-off's routing check not finished | run 016 |
+| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the technology LEF has no antenna rule) | run 016, `signoff run --only routing,antenna` |
 | Setup and hold in both modes at SS, TT and FF | slack not negative | setup met in every mode and corner (+14.9 ps); hold misses by 2.1 ps at FF on two endpoints (`core_rst_n` into its synchronizer); clocks, constraints and exceptions pass | run 016, `signoff run --only timing` |
 | Slew | at most 0.32 ns | 46 pins over at SS, 71 at FF (worst 0.364 ns) | run 016, `signoff run --only timing` |
 
