@@ -20,7 +20,7 @@ The runs of the flow and their records are in `runs/`.
 
 ## Targets and results
 
-Function figures are from commit `c4ed491` unless a row names another.
+Function figures are from commit `35f6a3b`, the last change to the RTL, the testbench or the model, unless a row names another.
 Layout figures are from runs 014 and 016 (commit `383c544`, the same RTL),
 which reached a routed database with no router marker. The block is flat,
 so its sign-off timing is flat timing.
@@ -29,8 +29,8 @@ so its sign-off timing is flat timing.
 |---|---|---|---|
 | Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | testbench run `workload` |
 | Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (commit `383c544`); three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.16%, 98.95% (commit `383c544`) | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.16%, 98.95% | `signoff run --only coverage` |
 | Gate-level testbench | every run on both netlists, random starts | synthesized and placed netlists of run 014: every run passes from all ones and from one random start; the failures from the other starts all came from the testbench judging the outputs before reset (fixed in `35f6a3b`), and five runs from a failing start pass on the synthesized netlist since; not run on the final netlist | `signoff run --only gatesim` with the placed database |
 | Netlist against synthesis | proved equal | pass on the final netlist of run 016 | `signoff run --only equiv` |
 | Netlist against RTL | proved equal | fails: 3,307 of 19,739 registers unproved, see below | `signoff run --only rtl` |
