@@ -13,11 +13,12 @@ VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-# the routing stages read flow/route.mk, which includes flow/config.mk
+# the routing stages read flow/route.mk, which includes flow/config.mk, and the ECO flow/eco.mk
 ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
+ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: synth floorplan place cts grt route final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
+.PHONY: synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -56,11 +57,22 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(STAMPS)/grt
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
+
+# The ECO repairs the routed and filled database and writes 5_route.odb, which the final stage reads.
+# Its extraction runs in a session of its own (see flow/eco.tcl).
+$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
+	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS_ROUTE) do-5_route.sdc
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/route flow/final.tcl
+	@$(STAMP) $@ $(STAMPS)/eco flow/final.tcl
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS_ROUTE) do-final do-gds
@@ -70,7 +82,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # timing, congestion and a picture of the placed design, and of the design with its clock tree
@@ -90,10 +103,10 @@ report-clock: cts
 report-grt: grt
 	$(ORFS_ROUTE) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
 
-# timing at both corners on extracted parasitics, overflow, router markers and a picture;
+# timing at both corners on extracted parasitics, overflow, router markers and a picture, after the ECO;
 # ROUTE_STAGE=6_final reads the final database and its parasitics
 ROUTE_STAGE ?= 5_route
-report-route: route
+report-route: eco
 	$(ORFS_ROUTE) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=$(ROUTE_STAGE) RUN_LOG_NAME_STEM=$(ROUTE_STAGE)_report
 
 # floorplan targets: utilization, keep-outs, pin sides, macro orientation, layers, chains

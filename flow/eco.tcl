@@ -1,0 +1,270 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# RCX drops the router's patches from the wires that it extracts, which leaves pins unreached for
+# the router, so the routed database is extracted in a session of its own and read here
+set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+define_process_corner -ext_model_index 0 X
+if {$::env(ECO_STEP) eq "extract"} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# The nets that the repair changes are timed on Steiner estimates, and the others keep their
+# extraction. With the detailed-routing source, repair_design stopped with RSZ-0074, because the
+# routes that it reads back from the wires miss pins.
+est::set_parasitics_src placement
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+proc violators {check corner} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -scenes $corner
+  return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+proc figures {label} {
+  foreach corner {slow fast} {
+    puts "eco $label, $corner: setup [format %.1f [worst_slack -max -scene $corner]] ps,\
+      tns [format %.1f [sta::total_negative_slack -max -scene $corner]] ps,\
+      hold [format %.1f [worst_slack -min -scene $corner]] ps,\
+      tns [format %.1f [sta::total_negative_slack -min -scene $corner]] ps,\
+      [violators -max_slew $corner] slew and [violators -max_capacitance $corner] capacitance violators"
+  }
+}
+
+proc slack {pin side} {
+  set value [get_property $pin slack_$side]
+  return [expr {[string is double -strict $value] ? $value : 1e9}]
+}
+
+figures before
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+
+# scan_en and test_mode go free for the repair, as in the clock stage, so that hold repair covers
+# the shift paths too; the figures are taken with the SDC as it stands
+set scan_ports [get_ports -quiet {scan_en test_mode}]
+if {[llength $scan_ports]} {
+  unset_case_analysis $scan_ports
+  set_false_path -from $scan_ports
+}
+
+# routing layers, adjustments and cells as in global routing; the HB delay cells stay free
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+remove_fillers
+log_cmd global_route -start_incremental
+
+# cells and the pins of each net before the repair
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+# slew and capacitance
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# setup, then hold until it stops improving, then setup again where hold cells cost it
+set margin $::env(ECO_HOLD_MARGIN)
+if {[worst_slack -max] < 0} {
+  log_cmd repair_timing -setup -skip_last_gasp -verbose
+}
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set worst [worst_slack -min]
+  set total [sta::total_negative_slack -min]
+  if {$worst >= $margin} break
+  log_cmd repair_timing -hold -hold_margin $margin -verbose
+  puts "eco: hold round $round, worst slack [format %.1f $worst] to [format %.1f [worst_slack -min]] ps"
+  if {[worst_slack -min] <= $worst + 0.1 && [sta::total_negative_slack -min] <= $total + 0.1} break
+}
+if {[worst_slack -max] < 0} {
+  log_cmd repair_timing -setup -skip_last_gasp -verbose
+}
+
+# Endpoints that repair_timing leaves under the margin (RSZ-0064) get delay cells ahead of the
+# pin, one at a time while the pin has setup slack for another. The endpoints are collected first,
+# because a timing update invalidates the paths that find_timing_paths returned.
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max [expr {$margin - 0.05}]] {
+  lappend endpoints [get_property $path endpoint]
+}
+set delay_cells 0
+foreach endpoint $endpoints {
+  set name [get_full_name $endpoint]
+  if {[get_property $endpoint is_port]} {
+    puts "eco: no delay cell before port $name"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $endpoint] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  for {set count 0} {$count < 8 && [slack $endpoint min] < $margin} {incr count} {
+    if {[slack $endpoint max] < $::env(ECO_SETUP_GUARD)} {
+      puts "eco: no setup slack for a delay cell before $name"
+      break
+    }
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $endpoint -location $location \
+      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+    incr delay_cells
+  }
+  puts "eco: $name, hold slack [format %.1f [slack $endpoint min]] ps after $count delay cells"
+}
+
+# only new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of new and resized cells, and nets whose pins changed, lose their wires. On a routed
+# design repair_timing removes the wires of the nets it changes itself.
+set added 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    dict set changed $name 1
+  } elseif {[dict get $cells $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set changed $name 1
+  }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set dirty 1
+      break
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
+}
+set summary "$added cells added ($delay_cells delay cells), $resized resized, $removed removed, $rerouted nets rerouted"
+puts "eco: $summary"
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
+
+# detailed route with the flow's settings
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# An untouched net can lose the access point of a pin next to a changed cell, which stops the
+# router with DRT-1231. Its wires are destroyed as well and the router is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "eco: detailed route failed: no access point on $pin, whose net has no wires to remove"
+    }
+    puts "eco: DRT-1231 on $pin, net [[$iterm getNet] getName] rerouted"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+}
+set markers [drt::detailed_route_num_drvs]
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set iteration 0} {$iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr iteration} {
+    repair_antennas
+    log_cmd detailed_route {*}$arguments
+    set markers [drt::detailed_route_num_drvs]
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the patches are in the database already written
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+read_sdc $::env(SDC_FILE)
+figures after
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
+puts "eco: $summary, $markers router markers, [expr {[clock seconds] - $start}] s"
+if {$markers > 0} {
+  error "eco: $markers router markers in $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
+}
