@@ -121,9 +121,10 @@ check-floorplan-bad: place
 	  echo "check-floorplan passed a pin on the wrong side" >&2; exit 1; \
 	else echo "check-floorplan rejected the misplaced pin, as it must"; fi
 
-# a pattern through every scan chain of the placed netlist
+# a pattern through every scan chain; SCAN_STAGE=6_final reads the final netlist
+SCAN_STAGE ?= 3_place
 scan-shift: place
-	checks/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.tsv
+	checks/scan_shift.sh $(RESULTS)/$(SCAN_STAGE).odb $(RESULTS)/scan_chains.tsv
 
 # constraints and taps on the placed database, and placement, macros and grid
 early: place
@@ -138,5 +139,10 @@ bench:
 ci:
 	bash .ci/run
 
+# the project's own checks first, since they take minutes, then the whole sign-off
 signoff: final
+	checks/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
+	bash checks/fourstate.sh
+	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
 	signoff run signoff/harbinger_enc.toml

@@ -11,9 +11,12 @@ show the margin that hold repair must add, not a result. ``make cts`` and
 clocks, and ``make report-clock`` gives the tree's latencies by clock gate
 and its hold and delay cells. ``make grt`` and ``make report-grt`` stop at
 global routing, where a change is judged before detailed routing.
-``make route`` and ``make report-route`` (timing on extracted parasitics read
-at each corner, overflow, the router's markers and a picture) follow, and
-``make final`` writes the final database and the GDS. The records beside
+``make route`` ends at the routed and filled database. ``make eco`` then
+extracts it, repairs slew, capacitance and hold (and setup where negative) on
+the extracted parasitics, legalizes only the new and resized cells and
+reroutes their nets. ``make report-route`` (timing on extracted parasitics read
+at each corner, overflow, the router's markers and a picture) reads the
+result, and ``make final`` writes the final database and the GDS from it. The records beside
 this file give the cause and fix of each run that decided something.
 
 Synthesis is flat at 1.0 ns with an empty adder map, ``-noabc`` and LVT, RVT
