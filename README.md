@@ -29,7 +29,7 @@ so its sign-off timing is flat timing.
 |---|---|---|---|
 | Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | testbench run `workload` |
 | Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; three survivors listed in `tb/README.rst` | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | `signoff run --only mutants`, `bash tb/unit_benches.sh` |
 | Coverage | 90% of lines and branches | 99.16%, 98.95% | `signoff run --only coverage` |
 | Gate-level testbench | every run on both netlists, random starts | synthesized and placed netlists of run 014: every run passes from all ones and from one random start; the failures from the other starts all came from the testbench judging the outputs before reset (fixed in `35f6a3b`), and five runs from a failing start pass on the synthesized netlist since; not run on the final netlist | `signoff run --only gatesim` with the placed database |
 | Netlist against synthesis | proved equal | pass on the final netlist of run 016 | `signoff run --only equiv` |
@@ -83,13 +83,15 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the model's checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its bad input |
+| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks, the unit benches, the four-state reset check and the model's checks beside the flow through placement, then the early sign-off on the placed database, the floorplan check with its bad input and the scan shift |
+| `bash tb/unit_benches.sh` | unit benches of `coder_lane` and `lift_l25` against the model |
 | `bash checks/lint.sh` | both Yosys front ends: multiple drivers, loops, latches |
 | `python3 model/check.py` | reference model: round trips, bounds, counts |
 | `python3 model/cases.py` | regenerates the testbench vectors in `tests/cases/` |
 | `python3 model/efficiency.py` | bits per pixel of the bitstream on five inputs |
 | `make place` | synthesis, floorplan and global placement |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, final database and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the repair on the routed database, final database and GDS |
+| `make signoff` | every stage from the committed files, the project's own checks (scan shift on the final netlist, four-state, floorplan, cell mix) and the whole sign-off |
 | `make report-place`, `make report-cts`, `make report-clock` | timing, congestion, clock latencies and a picture at each stage |
 | `bash checks/fourstate.sh` | four-state reset check in Icarus |
 | `CHECK_ODB=... openroad -exit checks/cell_mix.tcl` | cell flavors and the SLVT share of a database |
