@@ -100,6 +100,67 @@ foreach net [$block getNets] {
 # slew and capacitance
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# Routed wires of the long high-fanout nets come out about twice as slow as their placement
+# estimates (run 017), so repair_design misses them. Each net over the limit on the extracted
+# parasitics gets buffers: one beside a lone driver, or one for each group of nearby loads.
+set slew_pins {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} \
+                        [sta::redirect_string_end]] {
+    lappend slew_pins $pin
+  }
+}
+set slew_nets {}
+foreach pin [lsort -unique $slew_pins] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {[lsearch -exact $slew_nets [get_full_name $net]] < 0} {
+    lappend slew_nets [get_full_name $net]
+  }
+}
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set slew_buffers 0
+foreach name $slew_nets {
+  set net [get_nets $name]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "eco: clock net $name over the slew limit is left to the tree"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list [lindex [pin_location $pin] 0] $pin]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {([llength $loads] + $::env(ECO_SLEW_GROUP) - 1) / $::env(ECO_SLEW_GROUP)}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set pin [lindex $load 1]
+      lappend group $pin
+      lassign [pin_location $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$groups == 1 && [llength $driver]} {
+      set location [pin_location $driver]
+    } else {
+      set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $group -location $location \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    incr slew_buffers
+  }
+  puts "eco: $name, [llength $loads] loads over the slew limit, split into $groups"
+}
+
 # setup, then hold until it stops improving, then setup again where hold cells cost it
 set margin $::env(ECO_HOLD_MARGIN)
 if {[worst_slack -max] < 0} {
@@ -197,7 +258,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set summary "$added cells added ($delay_cells delay cells), $resized resized, $removed removed, $rerouted nets rerouted"
+set summary "$added cells added ($slew_buffers slew buffers, $delay_cells delay cells), $resized resized, $removed removed, $rerouted nets rerouted"
 puts "eco: $summary"
 
 log_cmd global_route -end_incremental \
