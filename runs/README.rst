@@ -200,6 +200,15 @@ cells where so marked.
      - 0 router markers; deck not finished
      - n/a
      - 136,721 and fillers
+   * - 017 rebuild of 016, first ECO
+     - detailed route; ECO route stopped
+     - +14.9
+     - 0
+     - -1.7 routed; +5.1 in the ECO before its route
+     - 0
+     - 0 router markers; ECO route 319 after one iteration
+     - n/a
+     - 136,721 and fillers
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
