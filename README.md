@@ -22,8 +22,12 @@ The runs of the flow and their records are in `runs/`.
 
 Function figures are from commit `35f6a3b`, the last change to the RTL, the testbench or the model, unless a row names another.
 Layout figures are from runs 014 and 016 (commit `383c544`, the same RTL),
-which reached a routed database with no router marker. The block is flat,
-so its sign-off timing is flat timing.
+which reached a routed database with no router marker. Run 017 rebuilt that
+database from commit `2d08b00` on a new machine and repeated every figure
+exactly. The block is flat, so its sign-off timing is flat timing.
+
+The RTL is frozen at commit `383c544`. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,8 +54,8 @@ so its sign-off timing is flat timing.
 | LVS | clean | pass | run 016, `signoff run --only lvs` |
 | DRC | clean | not finished: the deck runs in 111 windows, about 1.5 hours on 3 threads | run 016 |
 | Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the technology LEF has no antenna rule) | run 016, `signoff run --only routing,antenna` |
-| Setup and hold in both modes at SS, TT and FF | slack not negative | setup met in every mode and corner (+14.9 ps); hold misses by 2.1 ps at FF on two endpoints (`core_rst_n` into its synchronizer); clocks, constraints and exceptions pass | run 016, `signoff run --only timing` |
-| Slew | at most 0.32 ns | 46 pins over at SS, 71 at FF (worst 0.364 ns) | run 016, `signoff run --only timing` |
+| Setup and hold in both modes at SS, TT and FF | slack not negative | setup met in every mode and corner (+14.9 ps); hold misses by 2.1 ps at FF on two endpoints (`core_rst_n` into its synchronizer); clocks, constraints and exceptions pass; the ECO stage's hold repair reached +5.1 ps before its route, which was stopped unfinished (run 017) | run 016, `signoff run --only timing` |
+| Slew | at most 0.32 ns | 46 pins over at SS, 71 at FF (worst 0.364 ns), on four nets; the ECO stage now buffers them, not yet routed (run 017) | run 016, `signoff run --only timing` |
 
 The design is more than twice the planned 50,000 instances. Run 002 and
 `doc/design_review.rst` (finding R15) give where the cells go. No lane count
@@ -62,14 +66,19 @@ The RTL check fails because synthesis merges registers that the three
 components' `lift_l1` and `lift_l25` instances hold in common (the column
 counters of units that run in lockstep), and the registers merged away have
 no partner in the netlist. The netlist itself is proved equal to the
-synthesized one, and the testbench passes on it.
+synthesized one, and the testbench passes on it. On the synthesized
+netlist of this flow the check finds 3,301 registers whose next state
+differs. A trial synthesis that marks the lifting units' registers to be
+kept took that to 2,370, all in the level 2 to 5 state windows, whose chunk
+counter synthesis had re-encoded as a state machine. The trial is not part
+of the flow yet.
 
 ## Work items
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | open: three surviving mutants have no test, and the instance count is more than twice the budget (review R15) |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014 and 016), sign-off's timing, LVS and logic checks read; DRC, power, IR drop and gate-level simulation of the final netlist not finished, hold and slew misses and IR drop open (`signoff/pending`), and the RTL is not frozen |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI takes about 45 minutes against the 20 aimed at |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014, 016, and 017 on a new machine), sign-off's timing, LVS, power, IR drop and logic checks read, RTL frozen at `383c544`, ECO stage on the routed database written (run 017); open in `signoff/pending`: hold and slew (the ECO's route does not finish in a session), DRC, gate-level simulation of the final netlist, the RTL check and the record |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 
 ## Tools
