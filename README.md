@@ -77,7 +77,7 @@ of the flow yet.
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI takes about 45 minutes against the 20 aimed at |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI should take about 45 minutes on an idle machine against the 20 aimed at (an estimate from run 018, where all 11 steps passed) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014, 016, and 017 on a new machine), sign-off's timing, LVS, power, IR drop and logic checks read, RTL frozen at `383c544`, ECO stage on the routed database written (run 017); open in `signoff/pending`: hold and slew (the ECO's route does not finish in a session), DRC, gate-level simulation of the final netlist, the RTL check and the record |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 
