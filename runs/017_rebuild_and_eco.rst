@@ -112,6 +112,9 @@ regions of the changed nets.
      - 0
      - 319 after the first iteration; stopped
 
-Not run on this database: the sign-off (its figures are those of run 016,
-whose database this run repeated), DRC, gate-level simulation of the final
-netlist.
+The sign-off's gate-level simulation then ran on the routed netlist before
+the ECO (``signoff run ... --only gatesim -D stage=5_route``, 12 minutes).
+Every run of the testbench passed on the synthesized and the routed netlist,
+each from three random starts and from all ones (24 items). The other
+checks were not run on this database, since it repeats run 016's, and DRC
+was not run.

@@ -35,7 +35,7 @@ reason from a report, a review finding or a failing test.
 | Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | `signoff run --only mutants`, `bash tb/unit_benches.sh` |
 | Coverage | 90% of lines and branches | 99.16%, 98.95% | `signoff run --only coverage` |
-| Gate-level testbench | every run on both netlists, random starts | synthesized and placed netlists of run 014: every run passes from all ones and from one random start; the failures from the other starts all came from the testbench judging the outputs before reset (fixed in `35f6a3b`), and five runs from a failing start pass on the synthesized netlist since; not run on the final netlist | `signoff run --only gatesim` with the placed database |
+| Gate-level testbench | every run on both netlists, random starts | pass: all twelve runs on the synthesized netlist and on the routed netlist of run 017, each from three random starts and from all ones | run 017, `signoff run --only gatesim -D stage=5_route` |
 | Netlist against synthesis | proved equal | pass on the final netlist of run 016 | `signoff run --only equiv` |
 | Netlist against RTL | proved equal | fails: 3,307 of 19,739 registers unproved, see below | `signoff run --only rtl` |
 | Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
@@ -78,7 +78,7 @@ of the flow yet.
 | Item | State |
 |---|---|
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI should take about 45 minutes on an idle machine against the 20 aimed at (an estimate from run 018, where all 11 steps passed) |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014, 016, and 017 on a new machine), sign-off's timing, LVS, power, IR drop and logic checks read, RTL frozen at `383c544`, ECO stage on the routed database written (run 017); open in `signoff/pending`: hold and slew (the ECO's route does not finish in a session), DRC, gate-level simulation of the final netlist, the RTL check and the record |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | open: designed clock tree (run 013), routed database and GDS of commit `383c544` (runs 014, 016, and 017 on a new machine), sign-off's timing, LVS, power, IR drop and logic checks read, RTL frozen at `383c544`, ECO stage on the routed database written (run 017); gate-level simulation passes on the routed netlist (run 017); open in `signoff/pending`: hold and slew (the ECO's route does not finish in a session), DRC, the RTL check and the record |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 
 ## Tools
