@@ -68,10 +68,9 @@ counters of units that run in lockstep), and the registers merged away have
 no partner in the netlist. The netlist itself is proved equal to the
 synthesized one, and the testbench passes on it. On the synthesized
 netlist of this flow the check finds 3,301 registers whose next state
-differs. A trial synthesis that marks the lifting units' registers to be
-kept took that to 2,370, all in the level 2 to 5 state windows, whose chunk
-counter synthesis had re-encoded as a state machine. The trial is not part
-of the flow yet.
+differs. A trial synthesis that keeps the lifting units' registers and
+the binary codes of their counters took that to 17, all behind three packer
+registers that synthesis re-encoded. The trial is not part of the flow yet.
 
 ## Work items
 
