@@ -97,12 +97,10 @@ foreach net [$block getNets] {
   }
 }
 
-# slew and capacitance
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-
 # Routed wires of the long high-fanout nets come out about twice as slow as their placement
 # estimates (run 017), so repair_design misses them. Each net over the limit on the extracted
 # parasitics gets buffers: one beside a lone driver, or one for each group of nearby loads.
+# This comes ahead of repair_design, which times every net on estimates afterwards.
 set slew_pins {}
 foreach corner {slow fast} {
   sta::redirect_string_begin
@@ -160,6 +158,9 @@ foreach name $slew_nets {
   }
   puts "eco: $name, [llength $loads] loads over the slew limit, split into $groups"
 }
+
+# slew and capacitance on estimates
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # setup, then hold until it stops improving, then setup again where hold cells cost it
 set margin $::env(ECO_HOLD_MARGIN)
