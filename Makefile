@@ -22,7 +22,7 @@ STAMP = flow/stamp.sh
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/config.mk flow/synth.mk -- $(DONT_USE_CELLS) $(VERILOG_TOP_PARAMS)
+	@$(STAMP) $@ $(VERILOG_FILES) flow/config.mk flow/synth.mk flow/synth_keep.tcl -- $(DONT_USE_CELLS) $(VERILOG_TOP_PARAMS)
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -3,3 +3,6 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS ?= -noabc
 export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_REPEATABLE_BUILD = 1
+
+# lifting registers unmerged, state registers in binary
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl

@@ -114,7 +114,11 @@ module packer #(
   reg raw_tail_valid;
   reg [59:0] raw_tail;
   reg [5:0] raw_tail_bits;
-  reg [13:0] raw_tail_total;
+  reg [13:2] raw_tail_total_high;
+
+  // a raw total is one more than a multiple of 60, so its two low bits are always 01; they are
+  // stated here, because synthesis would take them as constants before the first tail is loaded
+  wire [13:0] raw_tail_total = {raw_tail_total_high, 2'b01};
 
   wire raw_tail_move = raw_end_seen & (raw_fill < 8'd60) & ~raw_tail_valid;
   wire end_seen_next = ~raw_tail_move & (raw_end_seen | (raw_take & raw_segment_end));
@@ -419,7 +423,7 @@ module packer #(
     if (raw_tail_move) begin
       raw_tail <= raw_gather[199:140];
       raw_tail_bits <= raw_fill[5:0];
-      raw_tail_total <= raw_total;
+      raw_tail_total_high <= raw_total[13:2];
     end
   end
 
