@@ -209,6 +209,24 @@ cells where so marked.
      - 0 router markers; ECO route 319 after one iteration
      - n/a
      - 136,721 and fillers
+   * - 019 ECO with neighbours' nets
+     - ECO route stopped after one iteration
+     - +14.9
+     - 0
+     - -1.7 routed; +5.1 in the ECO before its route
+     - 0
+     - 2,366 router markers after one iteration
+     - n/a
+     - 136,754 and fillers
+   * - 020 full sign-off of 017
+     - final database and GDS of 017, no ECO
+     - +14.9
+     - 0
+     - -2.1 (sign-off, FF)
+     - 0
+     - 0 (111 of 551 windows)
+     - 18,221
+     - 128,244 cells, 294,008 with taps and fillers
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
