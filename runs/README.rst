@@ -227,6 +227,15 @@ cells where so marked.
      - 0 (111 of 551 windows)
      - 18,221
      - 128,244 cells, 294,008 with taps and fillers
+   * - 021 rebuild at ``5f309e9``
+     - global route
+     - +0.2
+     - 0
+     - +20.0
+     - 0
+     - not run
+     - n/a
+     - 126,109 synthesized
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

@@ -26,8 +26,9 @@ figures are from run 020, the whole sign-off of run 017's final database.
 Run 017 was built by the flow of commit `2d08b00` from the RTL of `383c544`,
 and repeated runs 014 and 016 exactly. The flow at `5f309e9` differs from
 that one in synthesis, placement's fanout limit and the hold margin (see
-below), and its own run (021) has not reached routing yet. The block is
-flat, so its sign-off timing is flat timing.
+below). Its own run (021) has reached global route, with no overflow,
++0.2 ps of setup and +20.0 ps of hold. The block is flat, so its sign-off
+timing is flat timing.
 
 Run 020 ended `SIGNOFF FAIL`, but only because two pending rows (DRC and the
 record) had nothing left to cover. They are removed, so the same database
@@ -97,7 +98,7 @@ what is left.
 | Item | State |
 |---|---|
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI should take about 45 minutes on an idle machine against the 20 aimed at (an estimate from run 018, where all 11 steps passed) |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: designed clock tree (run 013), routed database and GDS (runs 014, 016, 017), the whole sign-off of run 017's final database in both modes at SS, TT and FF (run 020: 24 checks pass, DRC and LVS among them), coverage 99.2% of lines and 98.9% of branches, RTL frozen at `5f309e9`; open in `signoff/pending`: hold (-2.1 ps), slew (71 pins at FF) and the RTL check on the routed netlist, whose fixes in the flow at `5f309e9` (run 021) have not reached routing |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: designed clock tree (run 013), routed database and GDS (runs 014, 016, 017), the whole sign-off of run 017's final database in both modes at SS, TT and FF (run 020: 24 checks pass, DRC and LVS among them), coverage 99.2% of lines and 98.9% of branches, RTL frozen at `5f309e9`; open in `signoff/pending`: hold (-2.1 ps), slew (71 pins at FF) and the RTL check on the routed netlist, whose fixes in the flow at `5f309e9` (run 021) have reached global route; CI passed 11 of 11 steps on a clean clone of `605ee47` |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 
 ## Tools
