@@ -374,8 +374,13 @@ room for four more flip-flops.
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle sized so that cells and macros fill 56% of it
-at the floorplan. The macros take 10,885 um2:
+The outline was fixed at RTL freeze. The frozen netlist's cells, with scan
+flops, take 17,032 um2 and the macros 10,885 um2, 27,917 um2 in all. At 56%
+this needs a core of 49,852 um2, which at 1.6:1 is 282.4 um by 176.5 um. On
+the cell rows and placement grid the core is 282.366 um by 176.310 um, from
+(2.052, 2.160) to (284.418, 178.470), and the die, with a margin of about
+2 um, is 286.421 um by 180.513 um (51,703 um2). Later repairs and revisions
+raise the utilization and never move the outline. The macros take:
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +422,155 @@ and M6 (also over the macros, crossing their M4 supply pins), and a mesh on M8
 and M9 fed at the block's M9 pins. Static IR drop is held within 2% per rail,
 taking 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32. SLVT cells
 stay at or below 35% of the cells. LVT is the main flavor.
+
+Revision 1: zero-tree signaling
+-------------------------------
+
+Revision 1 adds zero-tree signaling to the bitstream (:doc:`bitstream`,
+Binarization). Every member code of a level 2 to 5 record with m_half of 1 or
+more starts with the flag z, which is 1 when the member's MQD is zero, so that
+the whole subtree below the member is zero. The tree coder marks every record
+inside such a subtree, and the binarizer codes no bin for a marked record.
+Revision 0 is the frozen base and ships without the change. Revision 1 is made
+from it as an ECO on the routed database of revision 0, and both revisions
+are delivered.
+
+No record is dropped. A marked record is written to the reversal buffer and
+drained like any other, so every region still holds 85 records of each
+component, the three components still fill in lockstep, and record k of a
+segment still goes to lane k mod LANES (review R10).
+
+Marking
+~~~~~~~
+
+The tree coder marks a record in bit 63 of its word:
+
+* a top half when m_top is 0,
+* a bottom half when m_P is 0,
+* never a record of level 5 or LL5.
+
+A bottom half with m_bot = 0 under a non-zero m_P is not marked, because it
+carries the half codes of m_P - m_top and m_P - m_bot (review R17). The
+bottom half of a root group carries m_P in raw bits that no parent flag
+announces, so it is never marked. A root top half with m_top = 0 has no bin
+in either revision and is left unmarked as well, as in the reference model.
+
+The mark is formed behind the map's finish stage, where each component's
+m_half and m_top of the record are known (m_top reads zero for a top half).
+Because m_P = max(m_top, m_bot), a record is marked when both are zero and
+its level is not 5. That is one eight-input NOR and one gate per component,
+with the decode of level 5 shared. The three marks are loaded with the
+record into bit 63 of each component's word in ``head_words``, and the
+buffer write takes the mark of the component it writes into bit 63 of
+``buffer_data_q``.
+
+Binarizer
+~~~~~~~~~
+
+The two member codes (``u_unary_2`` and ``u_unary_3``) gain the flag. For
+m_half of 1 or more the code is z, followed for z = 0 by
+TU(m_half - m(c), m_half - 1). The unary unit keeps its outputs (up to two
+modeled bins at the member contexts, their values, and a run of raw ones with
+its length), so the later item stages and the bin and raw packing are
+unchanged. A member code still has at most two modeled bins, so a sibling
+group keeps its bound of 15 modeled bins and a stripe its bound of 6.75 per
+pixel.
+
+As a word is loaded from the reversal buffer into ``word_data``, a set bit 63
+clears its m_half and m_P fields. The record then has no half code, no member
+code and no coefficient bit, so it sends no bin and no raw bit. It still takes
+its turn in the lane order and still carries the segment end of its lane and
+of the raw stream. The fields of a correctly marked record are zero anyway,
+so the mark cannot remove a bin that the decoder expects unless it is set
+where it must not be.
+
+The flag costs a bin wherever a member's MQD equals m_half, because that
+code grows from one bin to two. On the textured input revision 1 takes 18.76
+bits per pixel against 18.16 (``python3 model/efficiency.py`` with
+``--revision 1`` and ``--revision 0``) and 6.36 modeled bins per pixel
+against 5.82 (``python3 model/check.py``). Its coded bits would be 1.7% fewer
+than those of revision 0 if the contexts did not restart at every segment
+(the one-coder figure of the same command), so the flag pays only with the
+longer context history that review R19 leaves open.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``REVISION`` is 1 in ``harbinger_enc``. The frame trailer carries it in
+[39:36] and ``INFO`` in [7:4].
+
+Decoding a flag
+~~~~~~~~~~~~~~~
+
+A decoder that reads z = 1 sets m(c) = 0, which is the m_P of the child
+group below the member. It then reads no bin for the records of that group or
+of any group below it. Those records keep their places in the segments and
+in the lane order, and their coefficients are zero. For z = 0 it reads
+TU(m_half - m(c), m_half - 1) and takes m(c) = m_half minus its value. The
+mark is never seen by a decoder, because it exists only in the reversal
+buffer.
+
+Registers
+~~~~~~~~~
+
+The change adds exactly four flip-flops, all in ``u_tree_coder``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+   * - ``head_words[63]``
+     - mark of the Y record in front of the buffer port
+   * - ``head_words[127]``
+     - mark of the Cb record
+   * - ``head_words[191]``
+     - mark of the Cr record
+   * - ``buffer_data_q[63]``
+     - mark of the word being written to the reversal buffer
+
+These bits are constant zero in revision 0, so its netlist has no flip-flop
+of these names. Every existing register keeps its name and width, because
+the ECO copies the fan-in cones of the changed registers into the routed
+database by register name. The registers whose fan-in changes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Cause
+   * - ``u_binarizer``
+     - ``word_data[51:48]``, ``word_data[43:40]``
+     - cleared by the mark
+   * - ``u_binarizer``
+     - ``item2_model_count[7:4]``, ``item2_bins[7:4]``,
+       ``item2_raw_length2``, ``item2_raw_ones[15:8]``,
+       ``item2_length_unary23``
+     - member codes with the flag
+   * - ``u_regs``
+     - ``response[4]``
+     - revision in ``INFO``
+   * - ``u_packer``
+     - ``hold_word[36]``, ``out_data[36]``, ``out_data[100]``
+     - revision in the frame trailer
+
+The four flip-flops are clocked by ``core_clk`` without a clock gate, like
+the rest of the tree coder. They are attached to existing leaf buffers of the
+``core_clk`` tree, those that drive ``head_words`` and ``buffer_data_q``, and
+are stitched into the scan chain nearest the map SRAMs, which keeps room for
+four more flip-flops.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The change is about 100 gates and the four flip-flops. The tree coder's part
+(the marks and their flip-flops) is placed beside the three 256x32 map SRAMs,
+among ``head_words`` and ``buffer_data_q``. The member codes and the clearing
+of marked fields are placed in the binarizer, among ``word_data`` and the
+item-2 registers, in the area kept free there for a late change. The revision
+field changes a few gates in the register block and the packer. The macros
+and the clock tree stay as they are. The ECO adds at most 150 cells and moves
+at most 300 existing ones, is proved equivalent to the revision 1 RTL, and is
+signed off again with the limits of revision 0. The workload run must stay at
+or below 2.0 cycles per pixel with the revision 1 vectors.

@@ -22,7 +22,27 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# core shape and utilization
+# outline: die and core as fixed at RTL freeze, core shape 1.6:1
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach {name box} [list die $die core $core] {
+  set expected $::env([string toupper $name]_AREA)
+  set differs 0
+  foreach value [box_um $box] fixed $expected {
+    if {abs($value - $fixed) > 0.001} {
+      set differs 1
+    }
+  }
+  if {$differs} {
+    fail "$name [box_um $box] um, fixed outline $expected"
+  } else {
+    pass "$name $expected um, as fixed"
+  }
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts "die area [format %.0f $die_area] um2"
+
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 1.6) > 0.03} {
   fail "core aspect [format %.3f $ratio], expected 1.6"
@@ -49,7 +69,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target $::env(CORE_UTILIZATION)
+# the frozen netlist's starting utilization, from which the outline was derived
+set target 56.0
 puts "cells [llength $cells] ([format %.0f $cell_area] um2), macros [llength $macros] ([format %.0f $macro_area] um2), taps [format %.0f $physical_area] um2"
 if {$::env(CHECK_STAGE) eq "floorplan"} {
   if {abs($utilization - $target) > 1.5} {

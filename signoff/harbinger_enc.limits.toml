@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# About 50,000 placed instances are planned; this is a ceiling at twice that.
+# Sign-off holds the synthesized netlist to 1.5 times this figure (150,000 cells).
+# The trial netlist needs about 126,000 for the specified function (review R15).
 cells = 100000
 
 [limits]
@@ -92,3 +93,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 2.0
+
+# Outline, fixed at RTL freeze: 56% starting utilization of the frozen netlist
+# (about 27,900 um2 of cells and macros) in a 1.6:1 core with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 52000.0
