@@ -7,6 +7,7 @@ STAMPS = $(WORK)/stamps
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 include flow/floorplan.mk
+include eco/eco.mk
 
 VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -18,7 +19,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
+.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -109,13 +110,17 @@ ROUTE_STAGE ?= 5_route
 report-route: eco
 	$(ORFS_ROUTE) run RUN_SCRIPT=flow/report.tcl REPORT_STAGE=$(ROUTE_STAGE) RUN_LOG_NAME_STEM=$(ROUTE_STAGE)_report
 
+# The checks of the placed design depend on the place stage. CI runs them side by side once
+# placement is done, with PLACED empty, because the stage stamps are not safe to write in parallel.
+PLACED ?= place
+
 # floorplan targets: utilization, keep-outs, pin sides, macro orientation, layers, chains
-check-floorplan: place
+check-floorplan: $(PLACED)
 	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # the check must reject a placed design with one pin on the wrong side
-check-floorplan-bad: place
+check-floorplan-bad: $(PLACED)
 	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(WORK)/wrong_pin_side.odb openroad -no_init -no_splash -exit tests/cases/floorplan_wrong_pin_side.tcl
 	@if CHECK_STAGE=place CHECK_ODB=$(WORK)/wrong_pin_side.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl; then \
 	  echo "check-floorplan passed a pin on the wrong side" >&2; exit 1; \
@@ -123,14 +128,14 @@ check-floorplan-bad: place
 
 # a pattern through every scan chain; SCAN_STAGE=6_final reads the final netlist
 SCAN_STAGE ?= 3_place
-scan-shift: place
+scan-shift: $(PLACED)
 	checks/scan_shift.sh $(RESULTS)/$(SCAN_STAGE).odb $(RESULTS)/scan_chains.tsv
 
 # constraints and taps on the placed database, and placement, macros and grid
-early: place
+early: $(PLACED)
 	signoff run signoff/harbinger_enc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-placed-checks: place
+placed-checks: $(PLACED)
 	signoff run signoff/harbinger_enc.toml --only placement,macros,grid -D stage=3_place --out build/signoff/placed
 
 bench:
@@ -139,10 +144,19 @@ bench:
 ci:
 	bash .ci/run
 
-# the project's own checks first, since they take minutes, then the whole sign-off
-signoff: final
+# the project's own checks on the final database
+FINAL ?= final
+own-checks: $(FINAL)
 	checks/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
 	bash checks/fourstate.sh
+	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
-	signoff run signoff/harbinger_enc.toml
+
+# the own checks run beside the whole sign-off, and both must pass
+signoff: final
+	$(MAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/harbinger_enc.toml; verdict=$$?; \
+	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
+	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
+	exit $$verdict

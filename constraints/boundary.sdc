@@ -18,6 +18,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# core to ring: the response toggle, the core reset level and the held response word, bounded alike
+# Core to ring: the response word is written in the core cycle that flips the response toggle
+# and is held until the next command. The ring node loads it into its packet only after the
+# toggle has passed a two-flop synchronizer, at least one ring period (10 ns) later, so 1 ns
+# for every bit of the word, the toggle and the core reset level leaves the word settled first.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
