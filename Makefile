@@ -8,6 +8,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 include flow/floorplan.mk
 include eco/eco.mk
+include flow/views.mk
 
 VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -153,10 +154,11 @@ own-checks: $(FINAL)
 	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
 
-# the own checks run beside the whole sign-off, and both must pass
+# the own checks run beside the whole sign-off, and both must pass; SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv
 signoff: final
 	$(MAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/harbinger_enc.toml; verdict=$$?; \
+	signoff run signoff/harbinger_enc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
 	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
 	exit $$verdict

@@ -482,12 +482,13 @@ code and no coefficient bit, so it sends no bin and no raw bit. It still takes
 its turn in the lane order and still carries the segment end of its lane and
 of the raw stream. The fields of a correctly marked record are zero anyway,
 so the mark cannot remove a bin that the decoder expects unless it is set
-where it must not be.
+where it must not be. For the same reason a missing mark changes nothing at
+the ports, and no test of the block can see one.
 
 The flag costs a bin wherever a member's MQD equals m_half, because that
 code grows from one bin to two. On the textured input revision 1 takes 18.76
 bits per pixel against 18.16 (``python3 model/efficiency.py`` with
-``--revision 1`` and ``--revision 0``) and 6.36 modeled bins per pixel
+``--revision 1`` and ``--revision 0``) and 6.35 modeled bins per pixel
 against 5.82 (``python3 model/check.py``). Its coded bits would be 1.7% fewer
 than those of revision 0 if the contexts did not restart at every segment
 (the one-coder figure of the same command), so the flag pays only with the
@@ -564,13 +565,14 @@ four more flip-flops.
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The change is about 100 gates and the four flip-flops. The tree coder's part
-(the marks and their flip-flops) is placed beside the three 256x32 map SRAMs,
-among ``head_words`` and ``buffer_data_q``. The member codes and the clearing
-of marked fields are placed in the binarizer, among ``word_data`` and the
-item-2 registers, in the area kept free there for a late change. The revision
-field changes a few gates in the register block and the packer. The macros
-and the clock tree stay as they are. The ECO adds at most 150 cells and moves
-at most 300 existing ones, is proved equivalent to the revision 1 RTL, and is
-signed off again with the limits of revision 0. The workload run must stay at
-or below 2.0 cycles per pixel with the revision 1 vectors.
+The change is planned at about 100 gates and the four flip-flops. The tree
+coder's part (the marks and their flip-flops) is placed beside the three
+256x32 map SRAMs, among ``head_words`` and ``buffer_data_q``. The member
+codes and the clearing of marked fields are placed in the binarizer, among
+``word_data`` and the item-2 registers, in the area kept free there for a
+late change. The revision field changes a few gates in the register block and
+the packer. The macros and the clock tree stay as they are. The ECO must add
+at most 150 cells and move at most 300 existing ones, must be proved
+equivalent to the revision 1 RTL, and is signed off again with the limits of
+revision 0. The workload run must stay at or below 2.0 cycles per pixel with
+the revision 1 vectors.

@@ -1,0 +1,63 @@
+include = "signoff/harbinger_enc.limits.toml"
+# revision 1 (zero-tree signaling), the frozen tree with the patches of eco/ under build/zt (make zt-cases)
+design = "build/zt/design.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/zt/tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/zt/tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/zt/tb/models/fakeram7_256x32.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["cod_tkeep[0]", "cod_tkeep[1]", "cod_tkeep[2]", "cod_tkeep[3]", "cod_tkeep[4]", "cod_tkeep[5]", "cod_tkeep[6]", "cod_tkeep[7]"]
+reason = "every beat holds at least its first word, so the low half of cod_tkeep is always set"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "ring_scan_*"]
+stage = "layout"
+reason = "scan is inserted by the flow after synthesis; the RTL leaves scan_in unread and ties the scan outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.toggle", "u_regs.toggle"]
+reason = "command and response toggles, each through a two-flop sync_bit in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_ring_node.reset_delayed"]
+reason = "each domain's reset crosses to the other as a level through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet"]
+to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response"]
+reason = "the command word is held while its toggle crosses, and the registers act only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response"]
+to = ["u_ring_node.packet"]
+reason = "the response word is held while its toggle crosses, and the ring node loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted at any time, each through its own two-flop reset_sync"
