@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The SoC has two Harbinger-ENC blocks, one per camera. Each is a hard block
-with its own power grid, delivered as GDS, LEF, Liberty timing views, a
-netlist, SPEF and the SDC of both modes.
+with its own power grid, delivered as GDS, LEF, Liberty timing views at SS and
+FF, netlists, SPEF, the SDC of both modes, the pin order and the scan chain
+order (see Hand-off views).
 
 Placement at the SoC top
 ------------------------
@@ -23,6 +24,64 @@ Clocks and resets
 two clocks may have any phase and frequency relation. The resets may be
 asserted and released at any time in either domain, and each reset acts
 alone as described in :doc:`interface`.
+
+Each reset port is sampled by two flip-flops of its own clock, so that clock
+must run while the reset is low, and the internal reset follows the port by
+two cycles when it is asserted and when it is released. A core reset clears
+the pipeline and the registers, holds ``pix_ready`` and ``cod_tvalid`` low and
+loses the coded stream of the frame it interrupts, while the ring keeps
+forwarding and answers a command for this block with status 1. A ring reset
+drops the packet in flight and holds ``ring_out_valid`` low, while the core
+keeps running.
+
+The block's port budgets count from the mean arrival of each clock at its
+registers, not from its clock port. The latency from the clock port to the
+registers was, on run 017's final database, without a driving cell at the
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean (range)
+     - FF mean (range)
+   * - ``core_clk``
+     - 19,469
+     - 340.2 ps (314.4 to 380.8)
+     - 227.0 ps (206.3 to 266.8)
+   * - ``ring_clk``
+     - 76
+     - 67.1 ps (64.4 to 70.1)
+     - 46.8 ps (43.7 to 49.7)
+
+The sign-off of the same database (run 020), with the specified BUFx2 driver
+at the clock ports, reads 364.8 ps and 236.9 ps for ``core_clk``. The Liberty
+views carry the range of the latency as the minimum and maximum clock tree
+path of each clock port, and the SoC's clock tree must balance the block's
+clock ports against its own registers with it.
+
+Constraints at the SoC
+----------------------
+
+The SoC must give the block:
+
+* the clocks above, with the uncertainty of the block's SDC (30 ps setup and
+  10 ps hold on ``core_clk``, 300 ps on ``ring_clk``) or more,
+* inputs driven no weaker than a BUFx2_ASAP7_75t_L and outputs loaded with
+  no more than 4 fF, or 10 fF on the coded stream,
+* the port budgets of Placement at the SoC top, counted from the mean register
+  clock, with minimum delays of zero or more, and 4.0 ns on every core port in
+  scan shift,
+* ``scan_en`` and ``test_mode`` low in functional operation and high in scan
+  shift, as static signals,
+* in flat timing, the block's bound of 1 ns between its two clocks, with no
+  hold check, since the crossings are inside the block. The Liberty views
+  hold no path between the two clocks.
+
+On run 020, hold into the synchronizer of ``core_rst_n`` misses by 2.1 ps at
+FF with a minimum input delay of zero, so on that database the SoC's minimum
+delay to ``core_rst_n`` must be at least 2.1 ps.
 
 Register ring
 -------------
@@ -62,4 +121,210 @@ Test
 only an inverted output, and each scan input takes the previous flip-flop's
 inverted output, so data inverts at every flip-flop and a chain of odd length
 returns its data inverted. The chain order (chain, position, instance) is
-delivered with the netlist.
+delivered with the netlist. The chains of run 017 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flip-flops
+     - Data at the output
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,218
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,213
+     - inverted
+   * - 1, 3 to 15
+     - ``scan_in[N]``, ``scan_out[N]``
+     - 1,217 each
+     - inverted
+   * - ring
+     - ``ring_scan_in``, ``ring_scan_out``
+     - 76
+     - as shifted in
+
+Revision 1 adds four flip-flops to the chain nearest the map SRAMs, so its
+chain order comes with its own views.
+
+Power and IR drop
+-----------------
+
+On the testbench's workload run at 1.0 GHz and TT, the block takes 99.0 mW
+(run 020): 58.7 mW internal, 12.1 mW switching and 1.6 mW leakage in the
+cells and the SRAMs' Liberty views, and the 26.5 mW that the specification
+adds for the SRAMs (3.0 mW per 256x128, 2.0 mW per 256x64, 1.5 mW per
+256x32). The clock network takes 19.8 mW of the total and the SRAMs 53.7 mW.
+The activity comes from a gate-level run without cell delays, so glitch power
+is left out.
+
+With that power, the static drop inside the block is 1.83% on VDD (12.8 mV
+of 0.7 V) and 1.68% on VSS, worst at the map SRAM of component 0, with the
+13 M9 straps of each rail held at an ideal supply (run 020). That is the
+block's share of the SoC's drop. The SoC's grid and bumps add their own drop
+up to the block's M9 pins. The flow's own analysis of the same database at
+SS reads 3.54%.
+
+Hand-off views
+--------------
+
+The views of a routed revision are written from its final results and
+checked by one command::
+
+   make views REVISION=base VIEWS_RESULTS=build/orfs/results/asap7/harbinger_enc/base
+
+It writes ``build/views/REVISION``. Each OpenROAD session loads the whole
+database and runs alone with two threads. On run 017's final database the
+command took 21 minutes: 2.5 for the layout session, of which the extraction
+took 111 seconds, 5 for each Liberty corner, 4.5 and 4 for the SDC of func
+and shift, and 13 seconds for the checks.
+
+``make views-check-bad`` runs each check on broken copies of its view, which
+``tests/cases/views_bad_inputs.py`` writes: a LEF with one pin left out, one
+on another layer and one moved 5 um along its edge, an SS view without the
+setup arcs of one input and with one output 20 ps slower, the FF view read as
+the SS one, and a pin order with one pin left out, one listed twice and one
+on another layer. On run 017's views each check rejected its copy and named
+every fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Checked by
+   * - GDS
+     - ``harbinger_enc.gds``
+     - copy of the flow's final GDS
+     - the LEF check
+   * - LEF abstract
+     - ``harbinger_enc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the obstructions
+       kept on M1 to M7 only
+     - ``checks/views_pins.py``: every pin on a labelled pin shape of its
+       layer in the GDS, and every label in the LEF, size, obstruction and
+       supply layers
+   * - Liberty abstracts
+     - ``harbinger_enc_ss.lib``, ``harbinger_enc_ff.lib``
+     - ``write_timing_model``, one OpenROAD session a corner, with the SPEF
+     - ``checks/views_liberty.tcl``: slack at every port in OpenSTA against
+       the block's own at that corner
+   * - Netlists
+     - ``harbinger_enc.v``, ``harbinger_enc_physical.v``
+     - ``write_verilog``, without the fill, tap and decap cells, and with
+       them and the supply pins
+     - equal to the flow's final netlist (the first)
+   * - SPEF
+     - ``harbinger_enc.spef``
+     - ``extract_parasitics`` with the platform's RCX rules
+     - equal to the flow's final SPEF but for its date
+   * - SDC
+     - ``harbinger_enc_func.sdc``, ``harbinger_enc_shift.sdc``
+     - the mode's constraints with the boundary file, the mean arrival of
+       each clock fixed to the register that stands for it at SS and FF
+     - each reference register found once in the database
+   * - Pin order
+     - ``harbinger_enc_pins.tsv``
+     - the block's pins by edge, from the lower left end of each edge, with
+       layer and centre
+     - ``checks/views_pin_order.py``: every signal pin of the LEF once, on
+       its layer, shape and edge, in order
+   * - Scan chain order
+     - ``harbinger_enc_scan_chains.tsv``
+     - copy of the flow's chain order
+     -
+
+The platform's extraction rules hold one corner, so one SPEF serves SS and
+FF, as in the flow. The abstract obstructs M1 to M7. The block's own M8
+straps are not in it, so M8 over the block must stay clear of the SoC's
+wires. The supply pins are not in the pin order, since they are the 13
+straps of each rail across the block on M9.
+
+``write_timing_model`` counts the driving cell of every input, the clock
+ports' too, and the load of every output into its arcs. The Liberty views are
+therefore written from the func SDC without ``set_driving_cell`` and
+``set_load``, and they leave out the derates, so the SoC's own drivers, loads
+and derates apply at its top. The check reads each view in OpenSTA, first
+with the SDC that wrote it and then with the loads, as the SoC would, and
+compares every port with the block's own flat timing at that corner from the
+same SDC.
+
+On run 017's final database both views pass. Without derates, every input
+equals the block within 0.5 ps, and so does every output in setup without
+loads. A view keeps one clock-to-output table, from the slowest path and the
+first arc of the port's driver, so with the loads an output reads up to
+31.6 ps worse in setup and up to 82.4 ps better in hold than in the block at
+SS, and 15.8 ps and 46.8 ps at FF. The SoC must keep that hold margin on
+paths from the block's outputs or time them flat. The check propagates the
+clock, as at the SoC once its tree is built. With an ideal clock, OpenSTA
+takes a view's clock tree path off its checks and its clock-to-output times,
+so the figures below hold only after the SoC's clock tree is built. The worst
+port-to-register slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Check
+     - Block, budgets from the mean register clock
+     - Block, budgets from the clock port
+     - Liberty view
+   * - SS
+     - ``core_clk``
+     - setup
+     - +69.4 ps
+     - +434.6 ps
+     - +468.4 ps
+   * - SS
+     - ``core_clk``
+     - hold
+     - +15.8 ps
+     - -299.6 ps
+     - -278.4 ps
+   * - SS
+     - ``ring_clk``
+     - setup
+     - +3104.9 ps
+     - +3177.8 ps
+     - +3279.1 ps
+   * - SS
+     - ``ring_clk``
+     - hold
+     - +384.9 ps
+     - +323.6 ps
+     - +363.1 ps
+   * - FF
+     - ``core_clk``
+     - setup
+     - +249.9 ps
+     - +494.7 ps
+     - +513.3 ps
+   * - FF
+     - ``core_clk``
+     - hold
+     - -3.4 ps
+     - -212.4 ps
+     - -199.4 ps
+   * - FF
+     - ``ring_clk``
+     - setup
+     - +4230.9 ps
+     - +4281.6 ps
+     - +4329.1 ps
+   * - FF
+     - ``ring_clk``
+     - hold
+     - +32.1 ps
+     - -10.7 ps
+     - +9.3 ps
+
+The view has no registers, so the same SDC counts its budgets from the clock
+port, and the first two columns differ by the latency. The view's checks carry
+no derate, so it reads better than the second column by the derate share. The
+block's own figures come from the SDC without a driving cell, so they differ
+from the sign-off's by a few picoseconds (run 020: hold -2.1 ps at FF).
