@@ -46,9 +46,8 @@ In revision 1, a member code of step 3 with m_half of 1 or more starts with a
 flag bin z = (m(c) = 0). If z is 0, TU(m_half - m(c), m_half - 1) follows. The
 bins 0 and 1 of this sequence are modeled with the member contexts and the
 later bins are raw, so a record keeps at most two modeled bins per member code.
-The tree coder marks a top half with m_top = 0 and a bottom half with m_P = 0
-of a non-root group (word bit 63). Such a record lies in a subtree that the
-decoder already knows to be zero, and it has no bins.
+The records of the subtree below a member with z = 1 have no bins, as in
+revision 0, because the m_P of their groups is zero.
 
 Contexts
 ~~~~~~~~
@@ -200,8 +199,14 @@ before its children are decoded. A lane decoder loads 9 bits at the start and
 reads zeros past the lane's last bit. The termination needs no decoding step.
 After the last bin of a lane the offset is below 256 and the decoder has read
 exactly 8 bits past the lane's last bit, and the raw stream is used up
-exactly. ``model/decoder.py`` is the reference and rejects a frame that breaks
-any of these rules.
+exactly.
+
+The revision in the frame trailer selects the binarization of the member
+codes. A decoder that applies the wrong one misreads the member codes and
+every bin after them, so it must reject a frame whose revision it does not
+know.
+``model/decoder.py`` is the reference. It knows revisions 0 and 1, and it
+rejects a frame that breaks any of these rules.
 
 Coding efficiency
 -----------------

@@ -6,7 +6,9 @@ requirements and the plan. Each finding below has a failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Findings R12 to R16 were found by the project during design. A second
 review of the plan gave six cases: two had already been found as R12 and R13,
-and the other four are R17 to R20.
+and the other four are R17 to R20. A review of the runs and reports of
+runs 002 to 021 gave R21 to R28, and a review of the plan of revision 1 gave
+eight more, R29 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +99,13 @@ and the other four are R17 to R20.
        while Y's fills, so the shared swap overflows or drains unwritten
        words.
      - serious
-     - Records are always written; a record in an all-zero subtree is marked
-       and gets no bins.
-     - Revision 1 bench on a gray image with textured Y (``zerotree``
-       vectors); the late change's cell count, moves and equivalence in its
-       run record.
+     - Records are always written; a record in an all-zero subtree gets no
+       bins. It needs no mark (R29).
+     - Revision 1 bench (``make zt-bench``): run ``histories`` codes
+       ``zero_groups``, whose Cb is zero but for two groups while Y and Cr are
+       dense, and run ``smoke`` codes ``zero_stripe``. The ``zerotree``
+       vectors are written but not run. The late change's cell count, moves
+       and equivalence in its run record.
    * - R11
      - A level 2 to 5 group has 16 modeled bins, not 12; the stripe bound is
        7.5 per pixel.
@@ -158,9 +162,9 @@ and the other four are R17 to R20.
        tree coder 3,466 and the three ``lift_l1`` 2,469.
      - serious
      - Open: no lane count reaches the budget (four lanes, the fewest, give
-       about 103,800 instances and miss the rate). The core is sized from
-       the netlist at 56%, so the floorplan scales. Smaller wavelet engines
-       and tree coder are needed to reach the budget.
+       about 103,800 instances and miss the rate). The outline was fixed at
+       RTL freeze from the frozen netlist at 56% (R21). Smaller wavelet
+       engines and tree coder are needed to reach the budget.
      - Runs 002, 004 and 009 (instance counts); ``checks/cell_mix.tcl``.
    * - R16
      - In ``lift_l25_state`` four always blocks of a generate loop each assign
@@ -185,10 +189,12 @@ and the other four are R17 to R20.
      - serious
      - A top half is marked when m_top is 0 and a bottom half only when m_P
        is 0. The bottom half of a root group is never marked, because no
-       parent flag announces it.
+       parent flag announces it. Since R29 no record is marked, and every
+       record is coded from its own fields.
      - Directed round trips ``one_group`` and ``zero_bottom`` in
-       ``python3 model/check.py``. Revision 1 is not built in the RTL yet: it
-       comes as the ECO, whose testbench takes both cases.
+       ``python3 model/check.py``; revision 1 bench (``make zt-bench``), run
+       ``histories``, whose case ``zero_groups`` holds both groups in an
+       otherwise zero Cb.
    * - R18
      - After a completed write both command toggles are 1. A core reset
        shorter than a ``ring_clk`` cycle that cleared the core's toggles would
@@ -232,3 +238,181 @@ and the other four are R17 to R20.
      - Testbench runs ``ring_reset`` and ``registers``: a reset released in
        the middle of a write whose data bytes form a valid command, and a
        packet sent while the node holds a response.
+   * - R21
+     - The core was sized from the netlist by a utilization figure, so every
+       synthesis or repair setting moved the outline, and an outline never
+       stood still long enough to be frozen.
+     - moderate
+     - The die and the core are fixed figures since RTL freeze
+       (specification, Floorplan): 286.421 by 180.513 um (51,703 um2), the
+       1.6:1 core in which the frozen netlist's cells and macros fill 56%.
+       The floorplan with these figures is the same as run 021's, so run 021
+       stands.
+     - ``make check-floorplan`` holds die and core to the fixed figures and
+       reports the utilization at the floorplan (56.1%) and after placement
+       (55.5%, run 021); sign-off's ``die_area_um2`` goal.
+   * - R22
+     - ``make signoff`` from a clean checkout took about 7 hours in series by
+       the stage times of runs 014 to 021, longer than a working stretch of
+       the machine, so a release rebuild could not finish.
+     - serious
+     - Detailed routing reuses the access points that global route's stage
+       found (10 to 17 minutes saved); the own checks run beside the
+       sign-off run; the ECO stage runs no router when it changes nothing.
+       The detailed route of run 021 took 2 h 32 min at 12 threads beside
+       other jobs (2 h 40 min at 8 threads in run 017).
+     - Open: the timed rebuild from a clean checkout has not been run.
+   * - R23
+     - Detailed routing peaked at 41 to 43 GB of the machine's 48 GiB, so
+       nothing large could run beside it.
+     - moderate
+     - Not fixed. Run 021 routed at 12 threads with another allocator: the
+       resident size fell to 4 to 5 GB between passes, where it had stayed
+       at 36 GB, but the peak within the first two passes was 40.1 GB, as
+       before. The peak is data held by one pass, not allocator waste.
+     - Run 021 (detailed route log, ``DRT-0267`` lines).
+   * - R24
+     - An ECO round on the routed database cost about two hours, because a
+       marker left anywhere makes the router redo the whole die.
+     - serious
+     - The ECO stage leaves the routing alone when nothing changed. A
+       reroute of only the changed nets is being prototyped (run 023).
+     - Open: run 021's ECO round, run 023.
+   * - R25
+     - The three map SRAMs stand in one row with their pins east, 4 um apart,
+       so two pin edges face the back of the next macro across a narrow
+       channel, where the zero-tree change must later find room.
+     - moderate
+     - No change. The channels are 25 to 27% full against 52.6% for the die,
+       each map has at least 3,033 free sites within 10 um of its read pins,
+       and the worst map-read path has +255 ps at the slow corner.
+     - Run 022 (``checks/map_channel.tcl`` on run 021).
+   * - R26
+     - The flow's own drop analysis read 3.54% on VDD, sign-off 1.83%, and
+       neither figure said its corner, activity or macro powers, so 3.54%
+       could be read as a miss of the 2% limit.
+     - minor
+     - The README and the integration notes give both with their inputs.
+       The flow's figure is at SS (0.63 V) with 210 mW of vectorless
+       activity and the macros' Liberty power; sign-off's is at TT (0.7 V)
+       with the workload's 99.0 mW and the specification's macro powers.
+       Only sign-off's figure is judged.
+     - Run 020; the record of run 024.
+   * - R27
+     - CI took 45 to 90 minutes against the 20 aimed at.
+     - moderate
+     - The placed-design checks run side by side once placement is done
+       (about 7.5 minutes in place of 13 to 17). Synthesis and placement of
+       the full netlist (about 32 minutes idle) remain.
+     - Open: the clean-clone run of this landing.
+   * - R28
+     - The worst setup path after routing was the core-to-ring crossing into
+       ``u_ring_node.packet[1]``, 59.6 ps under its 1 ns bound, with the
+       ring's hold cells on it (run 016). Hold repair could eat it, and the
+       bound's reason did not give the handshake.
+     - minor
+     - The bound's reason in ``constraints/boundary.sdc`` now gives it: the
+       response word is written with the toggle and read only after the
+       toggle's two-flop synchronizer, at least one ring period later.
+     - The record of run 024 (worst paths after extraction).
+   * - R29
+     - The plan of revision 1 marks a top half with m_top = 0 and a non-root
+       bottom half with m_P = 0 in bit 63 of its reversal buffer word, and
+       the binarizer clears m_half and m_P of a marked record. Such a record
+       has no bin in either revision anyway: a marked top half has
+       m_half = 0, and a marked bottom half has every field zero, so its half
+       codes are TU(0, 0), it has no member code and its coefficients have no
+       bits. Clearing bit 63 from every record leaves the model's streams of
+       the five efficiency inputs unchanged, and the bench passed every run
+       with the mark never set or never read. The mark, its four flip-flops
+       (``head_words[63]``, ``[127]``, ``[191]`` and ``buffer_data_q[63]``)
+       and the clearing serve no function, and no mutant in them can be
+       caught.
+     - serious
+     - The mark, its flip-flops and the clearing are dropped. The change is
+       the member-code flag in ``binarizer_unary`` with the item-2 registers,
+       and the revision constant. It adds no flip-flop and changes no clock
+       tree, scan chain, macro pin or map path.
+     - ``make zt-bench``: twelve runs with revision 1 vectors and the
+       directed zero-tree cases pass, 2.0000 cycles per pixel, coverage
+       99.16% and 98.95%, mutants 96.7% and 90%. The streams of
+       ``zero_stripe``, ``zero_groups`` and ``dense`` equal those of the
+       model that marks (a comparison with the model, not kept as a check).
+   * - R30
+     - The plan's list of changes left out the reversal buffer's macro pins
+       ``wd_in[63]`` and ``rd_out[63]``, which the mark would have used.
+     - moderate
+     - None needed once the mark is dropped (R29). No macro pin changes.
+     - ``eco/rtl.patch`` touches neither the tree coder nor the reversal
+       buffer.
+   * - R31
+     - The ``word_data`` bit ranges of the plan's clearing did not match the
+       record layout.
+     - minor
+     - None needed once the mark is dropped (R29). ``word_data`` loads the
+       buffer word as in revision 0.
+     - ``eco/rtl.patch``; every run of ``make zt-bench``.
+   * - R32
+     - Revision 1 makes every stream with coded data larger, but the plan
+       gave only the textured figure, and its cost statement named only a
+       member whose MQD equals m_half. In bits per pixel, flat stays at
+       0.147, smooth grows from 3.049 to 3.069 (+0.7%), textured from
+       18.160 to 18.763 (+3.3%), noise 16 from 18.338 to 18.952 (+3.3%) and
+       noise 4 from 12.184 to 12.645 (+3.8%). A member with MQD from 2 to
+       m_half costs one more bin (modeled when the MQD equals m_half, raw
+       otherwise), a member with MQD 1 costs nothing, and a zero member saves
+       m_half - 1 bins.
+     - moderate
+     - The specification (Revision 1, Member codes and Stream size) gives
+       the five sizes and the whole cost of the code, for the decoder
+       vendor's approval.
+     - ``python3 model/efficiency.py --revision 0`` and ``--revision 1``.
+   * - R33
+     - The plan's rate argument covers the mean number of bins, not the
+       busiest lane. An estimate of the lane buffers on a 128-row textured
+       frame gives 22 stall cycles at six lanes (2.0002 cycles per pixel),
+       and it does not show that this is a failure.
+     - minor
+     - The code stays as specified, and the specification (Revision 1, Rate)
+       states the risk. Coding z modeled and the rest of the following code
+       raw was considered and not adopted.
+     - Testbench run ``workload`` of ``make zt-bench``: 2.0000 cycles per
+       pixel with the revision 1 vectors.
+   * - R34
+     - The plan's 100 gates and its timing were not derived.
+     - minor
+     - The specification (Revision 1, Size and placement) derives about 85
+       cells, at most about 100, placed in the binarizer between
+       ``word_data`` and the item-2 registers, and about 60 ps of setup
+       slack left at SS on the worst changed register. The ECO keeps the
+       revision 0 member code and adds a correction proved equal to the
+       revision 1 unit, because copying the whole cones would add 225 to 295
+       cells against the 150 allowed.
+     - ``make zt-estimate``, with ``ZT_ROUTED`` naming run 017's results for
+       the slack. These are estimates; the ECO's run record gives the counts
+       and the timing.
+   * - R35
+     - ``model/check.py`` let a revision 1 record have up to 11 modeled bins,
+       although the plan bounds it at 9, and checked the bound per pixel
+       only for revision 0 and against 7.5 rather than 6.75.
+     - minor
+     - The revision 1 model checks at most 9 modeled bins per record and 6.75
+       per pixel in both revisions. With ``--inject flag_ahead`` (the flag in
+       front of the whole code of revision 0) the record check fails at 11
+       bins on all three inputs, and with ``--inject level1_flags`` (flags at
+       level 1 as well) the pixel check fails at 8.56 and 8.69 per pixel on
+       the textured and random inputs.
+     - ``python3 build/zt/model/check.py`` after ``make zt-rtl``, with and
+       without the two faults.
+   * - R36
+     - The plan's "marks every record inside such a subtree" contradicted its
+       own rule, the bitstream described bit 63, which never leaves the
+       encoder, and the bitstream had no rule that a decoder rejects a
+       revision it does not know.
+     - minor
+     - The mark is gone (R29), and the bitstream no longer describes it. The
+       bitstream requires a decoder to reject a frame whose revision it does
+       not know, as ``model/decoder.py`` does.
+     - The revision 1 model's damaged streams in ``model/check.py`` include
+       a frame trailer with revision 2, which the decoder rejects; with the
+       decoder made to accept revision 2, that case fails.

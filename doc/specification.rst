@@ -429,111 +429,126 @@ Revision 1: zero-tree signaling
 Revision 1 adds zero-tree signaling to the bitstream (:doc:`bitstream`,
 Binarization). Every member code of a level 2 to 5 record with m_half of 1 or
 more starts with the flag z, which is 1 when the member's MQD is zero, so that
-the whole subtree below the member is zero. The tree coder marks every record
-inside such a subtree, and the binarizer codes no bin for a marked record.
-Revision 0 is the frozen base and ships without the change. Revision 1 is made
-from it as an ECO on the routed database of revision 0, and both revisions
-are delivered.
+the whole subtree below the member is zero. Revision 0 is the frozen base and
+ships without the change. Revision 1 is made from it as an ECO on the routed
+database of revision 0, and both revisions are delivered.
 
-No record is dropped. A marked record is written to the reversal buffer and
-drained like any other, so every region still holds 85 records of each
-component, the three components still fill in lockstep, and record k of a
-segment still goes to lane k mod LANES (review R10).
+The change is confined to the binarizer's two member codes and the revision
+constant. The tree coder, the maps, the reversal buffer and the record words
+are the same in both revisions. A record inside a zero subtree needs no mark,
+because it has no bin in either revision. A top half with m_top = 0 has
+m_half = 0, and a bottom half under m_P = 0 has m_P, m_top and m_bot all zero.
+Such a record has no half code (TU(0, 0) has no bin), no member code and no
+coefficient bit. It is still written and drained like any other record, so
+every region holds 85 records of each component, the three components fill in
+lockstep, and record k of a segment goes to lane k mod LANES (review R10). It
+still carries the segment end of its lane and of the raw stream.
 
-Marking
-~~~~~~~
+Member codes
+~~~~~~~~~~~~
 
-The tree coder marks a record in bit 63 of its word:
-
-* a top half when m_top is 0,
-* a bottom half when m_P is 0,
-* never a record of level 5 or LL5.
-
-A bottom half with m_bot = 0 under a non-zero m_P is not marked, because it
-carries the half codes of m_P - m_top and m_P - m_bot (review R17). The
-bottom half of a root group carries m_P in raw bits that no parent flag
-announces, so it is never marked. A root top half with m_top = 0 has no bin
-in either revision and is left unmarked as well, as in the reference model.
-
-The mark is formed behind the map's finish stage, where each component's
-m_half and m_top of the record are known (m_top reads zero for a top half).
-Because m_P = max(m_top, m_bot), a record is marked when both are zero and
-its level is not 5. That is one eight-input NOR and one gate per component,
-with the decode of level 5 shared. The three marks are loaded with the
-record into bit 63 of each component's word in ``head_words``, and the
-buffer write takes the mark of the component it writes into bit 63 of
-``buffer_data_q``.
-
-Binarizer
-~~~~~~~~~
-
-The two member codes (``u_unary_2`` and ``u_unary_3``) gain the flag. For
+The member code units ``u_unary_2`` and ``u_unary_3`` gain the flag. For
 m_half of 1 or more the code is z, followed for z = 0 by
 TU(m_half - m(c), m_half - 1). The unary unit keeps its outputs (up to two
 modeled bins at the member contexts, their values, and a run of raw ones with
 its length), so the later item stages and the bin and raw packing are
-unchanged. A member code still has at most two modeled bins, so a sibling
-group keeps its bound of 15 modeled bins and a stripe its bound of 6.75 per
-pixel.
+unchanged. A member code still has at most two modeled bins, so a record keeps
+its bound of 9 modeled bins, a sibling group its bound of 15 and a stripe its
+bound of 6.75 per pixel. The revision 1 model checks the bounds of a record
+and of a stripe in both revisions (``python3 model/check.py``).
 
-As a word is loaded from the reversal buffer into ``word_data``, a set bit 63
-clears its m_half and m_P fields. The record then has no half code, no member
-code and no coefficient bit, so it sends no bin and no raw bit. It still takes
-its turn in the lane order and still carries the segment end of its lane and
-of the raw stream. The fields of a correctly marked record are zero anyway,
-so the mark cannot remove a bin that the decoder expects unless it is set
-where it must not be. For the same reason a missing mark changes nothing at
-the ports, and no test of the block can see one.
-
-The flag costs a bin wherever a member's MQD equals m_half, because that
-code grows from one bin to two. On the textured input revision 1 takes 18.76
-bits per pixel against 18.16 (``python3 model/efficiency.py`` with
-``--revision 1`` and ``--revision 0``) and 6.35 modeled bins per pixel
-against 5.82 (``python3 model/check.py``). Its coded bits would be 1.7% fewer
-than those of revision 0 if the contexts did not restart at every segment
-(the one-coder figure of the same command), so the flag pays only with the
-longer context history that review R19 leaves open.
-
-Revision field
-~~~~~~~~~~~~~~
-
-``REVISION`` is 1 in ``harbinger_enc``. The frame trailer carries it in
-[39:36] and ``INFO`` in [7:4].
-
-Decoding a flag
-~~~~~~~~~~~~~~~
-
-A decoder that reads z = 1 sets m(c) = 0, which is the m_P of the child
-group below the member. It then reads no bin for the records of that group or
-of any group below it. Those records keep their places in the segments and
-in the lane order, and their coefficients are zero. For z = 0 it reads
-TU(m_half - m(c), m_half - 1) and takes m(c) = m_half minus its value. The
-mark is never seen by a decoder, because it exists only in the reversal
-buffer.
-
-Registers
-~~~~~~~~~
-
-The change adds exactly four flip-flops, all in ``u_tree_coder``:
+The code of a member changes with its MQD m(c) as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Holds
-   * - ``head_words[63]``
-     - mark of the Y record in front of the buffer port
-   * - ``head_words[127]``
-     - mark of the Cb record
-   * - ``head_words[191]``
-     - mark of the Cr record
-   * - ``buffer_data_q[63]``
-     - mark of the word being written to the reversal buffer
+   * - m(c)
+     - Bins in revision 0
+     - Bins in revision 1
+     - Change
+   * - 0
+     - m_half
+     - 1
+     - m_half - 1 fewer, one of them modeled if m_half is 2 or more
+   * - 1
+     - m_half
+     - m_half
+     - none
+   * - 2 to m_half - 1
+     - m_half - m(c) + 1
+     - m_half - m(c) + 2
+     - one more raw bin
+   * - m_half, 2 or more
+     - 1
+     - 2
+     - one more modeled bin
 
-These bits are constant zero in revision 0, so its netlist has no flip-flop
-of these names. Every existing register keeps its name and width, because
-the ECO copies the fan-in cones of the changed registers into the routed
-database by register name. The registers whose fan-in changes are:
+A member with m(c) = m_half = 1 falls in the second row and costs nothing.
+
+Stream size
+~~~~~~~~~~~
+
+On every test input with coded data the added bins outweigh the saved ones,
+so revision 1 makes each of those streams larger. The sizes are from ``python3 model/efficiency.py --revision 0`` and ``--revision 1`` at
+LANES = 6 on the inputs of the coding efficiency table in :doc:`bitstream`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Revision 0 (bits per pixel)
+     - Revision 1 (bits per pixel)
+     - Change
+   * - flat
+     - 0.147
+     - 0.147
+     - none
+   * - smooth
+     - 3.049
+     - 3.069
+     - +0.7%
+   * - textured
+     - 18.160
+     - 18.763
+     - +3.3%
+   * - noise 16
+     - 18.338
+     - 18.952
+     - +3.3%
+   * - noise 4
+     - 12.184
+     - 12.645
+     - +3.8%
+
+On the textured input the modeled bins rise from 5.82 to 6.35 per pixel
+(``python3 model/check.py`` of the revision 1 model). With one coder per lane
+that never restarted its contexts, revision 1 would code 1.7% fewer bits than
+revision 0 on that input (the one-coder column of the same command), so the
+flag pays only with the longer context history that review R19 leaves open.
+Revision 1 is delivered only once the decoder's vendor has accepted these
+sizes.
+
+Rate
+~~~~
+
+The lanes take records in turn, so the rate depends on the busiest lane and
+not on the mean number of bins. On the textured input the busiest lane of a
+segment codes up to 133 modeled bins in revision 1 against 125 in revision 0
+(``python3 model/check.py``). An estimate of the lane buffers on a 128-row
+textured frame gives 22 stall cycles at six lanes, 2.0002 cycles per pixel
+(review R33). The estimate is not a simulation of the block, and the
+workload run of the revision 1 bench, which measures 2.0000 cycles per pixel,
+covers the goal.
+
+Registers
+~~~~~~~~~
+
+Revision 1 adds no flip-flop. The requirement's estimate of four flip-flops on
+the map-read path came from marking records, which this bitstream makes
+redundant, so the change needs none. The room for four more flip-flops in the
+scan chain nearest the map SRAMs stays unused, and the clock tree, the scan
+chains, the macro pins and the map path are unchanged. Every register keeps
+its name and width. The registers whose fan-in changes are:
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +556,6 @@ database by register name. The registers whose fan-in changes are:
    * - Instance
      - Registers
      - Cause
-   * - ``u_binarizer``
-     - ``word_data[51:48]``, ``word_data[43:40]``
-     - cleared by the mark
    * - ``u_binarizer``
      - ``item2_model_count[7:4]``, ``item2_bins[7:4]``,
        ``item2_raw_length2``, ``item2_raw_ones[15:8]``,
@@ -556,23 +568,75 @@ database by register name. The registers whose fan-in changes are:
      - ``hold_word[36]``, ``out_data[36]``, ``out_data[100]``
      - revision in the frame trailer
 
-The four flip-flops are clocked by ``core_clk`` without a clock gate, like
-the rest of the tree coder. They are attached to existing leaf buffers of the
-``core_clk`` tree, those that drive ``head_words`` and ``buffer_data_q``, and
-are stitched into the scan chain nearest the map SRAMs, which keeps room for
-four more flip-flops.
-
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The change is planned at about 100 gates and the four flip-flops. The tree
-coder's part (the marks and their flip-flops) is placed beside the three
-256x32 map SRAMs, among ``head_words`` and ``buffer_data_q``. The member
-codes and the clearing of marked fields are placed in the binarizer, among
-``word_data`` and the item-2 registers, in the area kept free there for a
-late change. The revision field changes a few gates in the register block and
-the packer. The macros and the clock tree stay as they are. The ECO must add
-at most 150 cells and move at most 300 existing ones, must be proved
-equivalent to the revision 1 RTL, and is signed off again with the limits of
-revision 0. The workload run must stay at or below 2.0 cycles per pixel with
-the revision 1 vectors.
+The ECO keeps the revision 0 logic of each member code and adds a correction
+behind its outputs. Together they equal the revision 1 unit for every input,
+which ``make zt-estimate`` proves. The correction needs the member's tests for zero and one, a 4-bit
+increment of the raw length with a mask, and a few gates for the bin count,
+the bin values and the run of raw ones. Mapped alone at SS with the flow's
+libraries and its list of excluded cells, it takes 40
+cells per member code with the area script and 39 with the flow's speed
+script. The exclusion of every ``xp`` cell leaves NOR3x1 and NOR3x2 as the
+widest NOR gates, because NOR4xp25, NOR4xp75 and NOR5xp2 are excluded. The
+estimate for the change is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Correction of ``u_unary_2`` and ``u_unary_3``
+     - about 80
+   * - ``item2_length_unary23`` adder moved to the new raw lengths
+     - none, or 15 for a new adder
+   * - Revision constants in ``u_regs`` and ``u_packer``
+     - a gate or a tie cell for each of the four registers
+   * - Total
+     - about 85, at most about 100
+
+Copying the whole fan-in cones of the changed registers instead would add
+225 cells with the area script and 295 with the speed script, against 211 and
+284 for the cones of revision 0, which is more than the ECO may add.
+The new cells are placed in the binarizer, between ``word_data`` and the
+item-2 registers, in the area kept free there for a late change. The cells
+for the revision constants sit beside their registers in the register block
+and the packer. The tree coder, the maps and the reversal buffer get no cell.
+
+The changed path runs from ``word_data`` through the member code units to the
+item-2 registers in one cycle. The correction adds about 90 ps at SS behind
+the outputs of the revision 0 unit (88.6 ps from the raw length, 90.1 ps from
+the bin values), which lengthens the paths to ``item2_raw_length2`` and,
+through its adder, to ``item2_length_unary23``. From the member's MQD bits,
+which come straight from ``word_data``, it takes at most 99.1 ps. On run 017's
+final database the changed endpoints have at least 154.8 ps of setup slack at
+SS with 5% OCV (``item2_length_unary23[4]``, then 160.2 ps on bit 3,
+178.1 ps on ``item2_raw_ones[15]`` and 180.7 ps on ``item2_raw_length2[2]``,
+from ``make zt-estimate`` with ``ZT_ROUTED`` naming that run's results). The
+worst of them is therefore estimated to keep about 60 ps. The delays come
+from the correction mapped alone and without wires, so the slack of the ECO's
+own database decides.
+
+The ECO must add at most 150 cells and move at most 300 existing ones, must be
+proved equivalent to the revision 1 RTL, and is signed off again with the
+limits of revision 0. The workload run must stay at or below 2.0 cycles per
+pixel with the revision 1 vectors.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``REVISION`` is 1 in ``harbinger_enc``. The frame trailer carries it in
+[39:36] and ``INFO`` in [7:4].
+
+Decoding
+~~~~~~~~
+
+A decoder that reads z = 1 sets m(c) = 0, which is the m_P of the child group
+below the member. The records of that group and of every group below it then
+have no bins, as in revision 0, and their coefficients are zero. They keep
+their places in the segments and in the lane order. For z = 0 the decoder
+reads TU(m_half - m(c), m_half - 1) and takes m(c) as m_half minus its value.
+A decoder rejects a frame whose revision it does not know (:doc:`bitstream`,
+Decoding), so a decoder of revision 0 refuses a stream of revision 1 instead
+of misreading its member codes.

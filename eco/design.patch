@@ -59,7 +59,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -56,11 +56,11 @@
+@@ -56,30 +56,30 @@
    "bench": {
      "top": "harbinger_enc_tb",
      "files": [
@@ -73,7 +73,30 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -79,7 +79,7 @@
+-      "+test=smoke",
+-      "+test=textured",
+-      "+test=extremes",
+-      "+test=histories",
+-      "+test=frames2",
+-      "+test=backpressure",
+-      "+test=framing",
+-      "+test=core_reset",
+-      "+test=ring_reset",
+-      "+test=tready_reset",
+-      "+test=registers",
+-      "+test=workload"
++      "+test=smoke +cases=build/zt/tests/cases",
++      "+test=textured +cases=build/zt/tests/cases",
++      "+test=extremes +cases=build/zt/tests/cases",
++      "+test=histories +cases=build/zt/tests/cases",
++      "+test=frames2 +cases=build/zt/tests/cases",
++      "+test=backpressure +cases=build/zt/tests/cases",
++      "+test=framing +cases=build/zt/tests/cases",
++      "+test=core_reset +cases=build/zt/tests/cases",
++      "+test=ring_reset +cases=build/zt/tests/cases",
++      "+test=tready_reset +cases=build/zt/tests/cases",
++      "+test=registers +cases=build/zt/tests/cases",
++      "+test=workload +cases=build/zt/tests/cases"
      ]
    },
    "spec": "doc/specification.rst",

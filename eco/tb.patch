@@ -9,15 +9,6 @@
  
    localparam logic [6:0] ADDRESS_ID = 7'h00;
    localparam logic [6:0] ADDRESS_CONFIG = 7'h01;
-@@ -120,7 +120,7 @@
-   longint watchdog_cycles = 64'd2000000;
- 
-   // case data
--  string case_dir = "tests/cases";
-+  string case_dir = "build/zt/tests/cases";
-   string case_name = "";
-   logic [39:0] pixel_memory [0:PIXEL_DEPTH-1];
-   logic [63:0] expect_memory [0:WORD_DEPTH-1];
 @@ -858,6 +858,8 @@
        fail($sformatf("%s holds %0d pixels and %0d words, more than the bench stores", name, pixel_total, expect_total));
      else if (case_lanes != LANES)

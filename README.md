@@ -120,7 +120,9 @@ signed off.
 | `python3 model/efficiency.py` | bits per pixel of the bitstream on five inputs |
 | `make place` | synthesis, floorplan and global placement |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the repair on the routed database, final database and GDS |
-| `make signoff` | every stage from the committed files, the project's own checks (scan shift on the final netlist, four-state, floorplan, cell mix) and the whole sign-off |
+| `make signoff` | every stage from the committed files, then the whole sign-off with the project's own checks beside it (`make own-checks`: scan shift on the final netlist, four-state, floorplan at both stages, cell mix); `SIGNOFF_ARGS=--record` records the figures |
+| `make views REVISION=base` | the hand-off views of a routed revision under `build/views/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode, pin order) and their checks; `make views-check-bad` shows each check failing on a broken copy |
+| `make zt-rtl`, `make zt-bench` | revision 1 (zero-tree signaling): the frozen tree with the patches of `eco/` under `build/zt/`, and the sign-off's function checks on it |
 | `make report-place`, `make report-cts`, `make report-clock` | timing, congestion, clock latencies and a picture at each stage |
 | `bash checks/fourstate.sh` | four-state reset check in Icarus |
 | `CHECK_ODB=... openroad -exit checks/cell_mix.tcl` | cell flavors and the SLVT share of a database |
