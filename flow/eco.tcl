@@ -159,8 +159,15 @@ foreach name $slew_nets {
   puts "eco: $name, [llength $loads] loads over the slew limit, split into $groups"
 }
 
-# slew and capacitance on estimates
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Slew and capacitance on estimates, only where the extraction found a violator. On a clean
+# extraction the estimates still flagged four nets of run 021 and added seven buffers.
+set electrical 0
+foreach corner {slow fast} {
+  incr electrical [expr {[violators -max_slew $corner] + [violators -max_capacitance $corner]}]
+}
+if {$electrical > 0} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 
 # setup, then hold until it stops improving, then setup again where hold cells cost it
 set margin $::env(ECO_HOLD_MARGIN)
