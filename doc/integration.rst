@@ -147,8 +147,7 @@ delivered with the netlist. The chains of run 017 are:
      - 76
      - as shifted in
 
-Revision 1 adds four flip-flops to the chain nearest the map SRAMs, so its
-chain order comes with its own views.
+Revision 1 adds no flip-flop, so both revisions have the same chains.
 
 Power and IR drop
 -----------------

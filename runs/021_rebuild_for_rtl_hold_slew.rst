@@ -92,6 +92,104 @@ The stage took 44 minutes at six threads beside other jobs. Setup has
 little margin, but detailed routing gained 5.1 ps over global route in run
 017, so the run goes on to detailed routing.
 
-Not run yet: detailed routing, the ECO stage, the final database and the
-sign-off. The slew limit is judged only on extracted parasitics, so whether
-the fanout limit removed the slew misses is open until then.
+Detailed route
+--------------
+
+The detailed route ran at 12 threads with jemalloc in place of the C
+library's allocator, to see where the 40 GB of run 017 go. It ended with no
+marker after 2 h 32 min (2 h 40 min at 8 threads in run 017), though jobs of
+three to five threads ran beside it for most of the time::
+
+   [INFO DRT-0267] cpu time = 01:41:41, elapsed time = 00:09:50, memory = 1847.54 (MB), peak = 1969.18 (MB)
+   [INFO DRT-0199]   Number of violations = 39605.
+   [INFO DRT-0267] cpu time = 06:23:20, elapsed time = 00:46:29, memory = 4335.11 (MB), peak = 39001.56 (MB)
+   [INFO DRT-0199]   Number of violations = 4750.
+   [INFO DRT-0267] cpu time = 07:08:40, elapsed time = 00:47:26, memory = 4524.87 (MB), peak = 39115.62 (MB)
+   Elapsed time: 2:32:12[h:]min:sec. CPU time: user 77167.55 sys 2365.72 (870%). Peak memory: 40054400KB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 017, 8 threads
+     - Run 021, 12 threads
+   * - Pin access
+     - 17.0 min
+     - 9.8 min
+   * - Pass 0 (markers after it)
+     - 43.0 min (37,624)
+     - 46.5 min (39,605)
+   * - Pass 1
+     - 51.6 min (4,246)
+     - 47.4 min (4,750)
+   * - Pass 2
+     - 26.8 min (2,964)
+     - 28.7 min (3,518)
+   * - Pass 3
+     - 15.5 min (46)
+     - 12.2 min (70)
+   * - Later passes
+     - 1.9 min (0)
+     - 3.9 min (0)
+   * - Resident memory after a pass
+     - 36.4 to 37.9 GB
+     - 4.2 to 5.6 GB
+   * - Peak
+     - 40.3 GB
+     - 40.1 GB
+   * - Wire length
+     - 675,098 um after pass 0
+     - 706,763 um
+
+The resident size now falls back to 4 or 5 GB after every pass, where the
+C library's allocator kept it at 36 GB, but the peak within the first two
+passes is the same 40 GB. The router holds that memory while a pass runs and
+frees it at the pass's end, so it is live data of the pass and not waste of
+the allocator. More threads did not shorten the passes beside other jobs.
+Most markers of pass 0 are M2 end-of-line keep-outs (13,452) and rechecks on
+M2 and M3 (8,873 and 5,667). The global route's stage had already found the
+access points of every pin (497,064 pins, none without), so the flow now
+passes ``-no_pin_access`` to the router.
+
+ECO stage
+---------
+
+On the extraction, slew, capacitance and hold are met and setup is not::
+
+   eco before, slow: setup -5.4 ps, tns -9.9 ps, hold 34.4 ps, tns 0.0 ps, 0 slew and 0 capacitance violators
+   eco before, fast: setup 261.3 ps, tns 0.0 ps, hold 0.7 ps, tns 0.0 ps, 0 slew and 0 capacitance violators
+
+The fanout limit of 32 removed every slew miss (46, 38 and 71 pins in run
+020), and the 20 ps hold margin left +0.7 ps at FF, where run 017 had
+-1.7 ps. Setup lost 5.6 ps from global route to extraction, where run 017
+gained 5.1 ps. Two endpoints miss. The stage mended both and hold::
+
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+   [INFO RSZ-0059] Removed 1 buffers.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   eco: hold round 1, worst slack 0.7 to 13.9 ps
+   eco: 8 cells added (0 slew buffers, 0 delay cells), 1 resized, 1 removed, 17 nets rerouted
+
+``repair_design`` found four slew violations on estimates where the
+extraction had none, and its seven buffers were not needed. The stage now
+runs it only where the extraction finds a violator. The router's pin access
+took 20 minutes beside CI's placement, and 3.5 minutes into its first pass
+the process held 23 GB. It was then stopped by the kernel's out-of-memory
+killer at 38.5 GB, with a sign-off routing check of 11 GB and CI's placement
+beside it::
+
+   Out of memory: Killed process 7690 (openroad.bin) total-vm:40417648kB, anon-rss:38512368kB
+
+A route of 17 nets takes the same memory as the whole design's, because
+every pass covers the die. The ECO was not run again in this session.
+
+Final database without the ECO
+------------------------------
+
+The final stage was run on the routed and filled database as it stands, the
+stock path in which ``5_route.odb`` is ``5_3_fillcell.odb``, in a work folder
+of its own (``build/orfs_021n``). It took 15 minutes. The whole sign-off of
+that database is run 024. The flow's own drop analysis reads 3.87% on VDD
+and 3.51% on VSS at SS with 215 mW of vectorless activity (3.54% and 3.65%
+with 210 mW in run 017). Only sign-off's analysis is judged (run 024).

@@ -228,14 +228,23 @@ cells where so marked.
      - 18,221
      - 128,244 cells, 294,008 with taps and fillers
    * - 021 rebuild at ``5f309e9``
-     - global route
-     - +0.2
+     - final database without the ECO; the ECO's route was stopped by the out-of-memory killer
+     - -5.4 (extracted)
+     - -9.9
+     - +0.7 (extracted, FF)
      - 0
-     - +20.0
-     - 0
-     - not run
+     - 0 router markers
      - n/a
      - 126,109 synthesized
+   * - 022 map SRAM channels
+     - measurement on 021's placed, clock-tree and global-route databases
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
