@@ -275,9 +275,13 @@ eight more, R29 to R36.
      - An ECO round on the routed database cost about two hours, because a
        marker left anywhere makes the router redo the whole die.
      - serious
-     - The ECO stage leaves the routing alone when nothing changed. A
-       reroute of only the changed nets is being prototyped (run 023).
-     - Open: run 021's ECO round, run 023.
+     - The ECO stage leaves the routing alone when nothing changed, and runs
+       ``repair_design`` only where the extraction finds a violator. Run
+       021's round (8 cells added, 1 resized, 17 nets) held 38.5 GB in the
+       router's first pass, as much as the first route, and was stopped by
+       the out-of-memory killer. A reroute of only the changed nets' regions
+       is not in the flow yet.
+     - Open: run 021 (ECO stage).
    * - R25
      - The three map SRAMs stand in one row with their pins east, 4 um apart,
        so two pin edges face the back of the next macro across a narrow
@@ -293,18 +297,21 @@ eight more, R29 to R36.
        could be read as a miss of the 2% limit.
      - minor
      - The README and the integration notes give both with their inputs.
-       The flow's figure is at SS (0.63 V) with 210 mW of vectorless
-       activity and the macros' Liberty power; sign-off's is at TT (0.7 V)
-       with the workload's 99.0 mW and the specification's macro powers.
-       Only sign-off's figure is judged.
-     - Run 020; the record of run 024.
+       The flow's figure is at SS (0.63 V) with the tool's default
+       activity (215 mW in run 021) and the macros' Liberty power;
+       sign-off's is at TT (0.7 V) with the workload's 100.2 mW and the
+       specification's macro powers. Only sign-off's figure is judged.
+     - Runs 020 and 024 (sign-off 1.83% and 2.47%, the flow 3.54% and
+       3.87%).
    * - R27
      - CI took 45 to 90 minutes against the 20 aimed at.
      - moderate
      - The placed-design checks run side by side once placement is done
        (about 7.5 minutes in place of 13 to 17). Synthesis and placement of
        the full netlist (about 32 minutes idle) remain.
-     - Open: the clean-clone run of this landing.
+     - CI on a clean clone of ``ce691c1``: 11 of 11 steps passed in 62
+       minutes beside the flow's ECO and other jobs, the placed-design
+       checks in 7 minutes. Open: 20 minutes.
    * - R28
      - The worst setup path after routing was the core-to-ring crossing into
        ``u_ring_node.packet[1]``, 59.6 ps under its 1 ns bound, with the
@@ -314,7 +321,9 @@ eight more, R29 to R36.
      - The bound's reason in ``constraints/boundary.sdc`` now gives it: the
        response word is written with the toggle and read only after the
        toggle's two-flop synchronizer, at least one ring period later.
-     - The record of run 024 (worst paths after extraction).
+     - Run 024: the path has +34.8 ps at SS, six delay cells of the ring
+       domain's hold repair on it; the ECO's hold repair never makes setup
+       negative.
    * - R29
      - The plan of revision 1 marks a top half with m_top = 0 and a non-root
        bottom half with m_P = 0 in bit 63 of its reversal buffer word, and

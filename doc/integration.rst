@@ -152,20 +152,23 @@ Revision 1 adds no flip-flop, so both revisions have the same chains.
 Power and IR drop
 -----------------
 
-On the testbench's workload run at 1.0 GHz and TT, the block takes 99.0 mW
-(run 020): 58.7 mW internal, 12.1 mW switching and 1.6 mW leakage in the
+On the testbench's workload run at 1.0 GHz and TT, the block takes 100.2 mW
+(run 024): 59.7 mW internal, 12.5 mW switching and 1.6 mW leakage in the
 cells and the SRAMs' Liberty views, and the 26.5 mW that the specification
 adds for the SRAMs (3.0 mW per 256x128, 2.0 mW per 256x64, 1.5 mW per
-256x32). The clock network takes 19.8 mW of the total and the SRAMs 53.7 mW.
+256x32). The clock network takes 20.5 mW of the total and the SRAMs 53.7 mW.
 The activity comes from a gate-level run without cell delays, so glitch power
 is left out.
 
-With that power, the static drop inside the block is 1.83% on VDD (12.8 mV
-of 0.7 V) and 1.68% on VSS, worst at the map SRAM of component 0, with the
-13 M9 straps of each rail held at an ideal supply (run 020). That is the
-block's share of the SoC's drop. The SoC's grid and bumps add their own drop
-up to the block's M9 pins. The flow's own analysis of the same database at
-SS reads 3.54%.
+With that power at TT (0.7 V), the static drop inside the block is 2.47% on
+VDD (17.3 mV) and 1.68% on VSS, with the 13 M9 straps of each rail held at
+an ideal supply (run 024). VDD misses the 2% limit at two clock buffers on
+one rail beside map SRAM 0, and the mean drop is 3.5 mV. This is the block's
+share of the SoC's drop. The SoC's grid and bumps add their own drop up to
+the block's M9 pins. The flow's own analysis in its final report reads 3.87%
+on VDD and 3.51% on VSS for the same database, at SS (0.63 V) with the tool's
+default activity (215 mW) and the SRAMs' Liberty power. It is a quick check
+of the grid, not the judged figure.
 
 Hand-off views
 --------------

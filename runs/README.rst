@@ -245,6 +245,15 @@ cells where so marked.
      - n/a
      - n/a
      - n/a
+   * - 024 full sign-off of 021
+     - final database and GDS of 021, no ECO
+     - -5.4
+     - -9.9
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0 (111 of 551 windows)
+     - 19,340
+     - 141,438 placed cells with taps
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

@@ -10,7 +10,7 @@ AXI4-Stream. A byte-wide register ring on its own clock configures it. The
 block is one flat level, `harbinger_enc`, with eleven SRAM macros. It is not
 signed off.
 
-![Routed design, run 016](runs/016_routed.png)
+![Routed design, run 021](runs/021_routed.png)
 
 The documents are in `doc/`: the specification with the floorplan and the
 clocking (`doc/specification.rst`), the ports and registers
@@ -22,84 +22,83 @@ The runs of the flow and their records are in `runs/`.
 
 Function figures are from commit `5f309e9`, the last change to the RTL,
 the testbench or the model, unless a row names another. Layout and sign-off
-figures are from run 020, the whole sign-off of run 017's final database.
-Run 017 was built by the flow of commit `2d08b00` from the RTL of `383c544`,
-and repeated runs 014 and 016 exactly. The flow at `5f309e9` differs from
-that one in synthesis, placement's fanout limit and the hold margin (see
-below). Its own run (021) has reached global route, with no overflow,
-+0.2 ps of setup and +20.0 ps of hold. The block is flat, so its sign-off
-timing is flat timing.
+figures are from run 024, the whole sign-off of run 021's final database.
+Run 021 was built from the RTL of `5f309e9` by the flow of `73d1df8`, whose
+outline `c7aea01` then fixed at the same figures (the floorplan written with
+them is identical). Its detailed route found its own pin access, which the
+flow since `eae491a` takes from global route. Its final database was written
+without the ECO round, whose route the out-of-memory killer stopped (run
+021). The block is flat, so its sign-off timing is flat timing.
 
-Run 020 ended `SIGNOFF FAIL`, but only because two pending rows (DRC and the
-record) had nothing left to cover. They are removed, so the same database
-now stands open on the RTL check, hold and slew (`signoff/pending`).
+Run 024 ended `SIGNOFF FAIL`. 24 checks passed. Two failed only on pending rows (electrical and the RTL check) that had nothing left to cover, and are removed. What stays open, in `signoff/pending`, is setup at SS (-5.4 ps on two endpoints) and the static drop on VDD (2.47% against 2%). The block is not signed
+off.
 
-The RTL is frozen at commit `5f309e9`. Its one change since `383c544` states
-the two constant low bits of a packer register, as the RTL check's report
-asked (see below). A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test.
+The RTL is frozen at commit `5f309e9`. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test. Revision 1
+(zero-tree signaling) is a set of patches in `eco/` on a copy of the frozen
+tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | testbench run `workload` |
-| Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | `signoff run --only mutants`, `bash tb/unit_benches.sh` |
-| Coverage | 90% of lines and branches | 99.16%, 98.95% | `signoff run --only coverage` |
-| Gate-level testbench | every run on both netlists, random starts | pass: all twelve runs on the synthesized and final netlists of run 017, each from three random starts and from all ones | run 020 |
-| Netlist against synthesis | proved equal | pass on the final netlist of run 017 | run 020 |
-| Netlist against RTL | proved equal | fails on run 017: 3,307 of 19,739 registers; passes on the synthesized netlist of the flow at `5f309e9` (63 of 61,671 points on random cycles), see below | run 020; run 021, `signoff run --only rtl -D stage=1_synth` |
-| Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh` |
+| Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000, and 2.0000 in revision 1 | testbench run `workload`; `make zt-bench` |
+| Testbench | twelve runs pass, under 40 s | 12 of 12 pass | `make bench`, run 024 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | run 024, `bash tb/unit_benches.sh` |
+| Coverage | 90% of lines and branches | 99.16%, 98.95% | run 024 |
+| Gate-level testbench | every run on both netlists, random starts | pass: all twelve runs on the synthesized and final netlists of run 021, each from three random starts and from all ones | run 024 |
+| Netlist against synthesis | proved equal | pass on run 021's final netlist | run 024 |
+| Netlist against RTL | proved equal | pass on run 021's final netlist; 63 of 61,077 compare points rest on 20,000 random cycles (flat synthesis no longer merges the lifting registers) | run 024 |
+| Reset of each domain alone, four-state | no unknown control output | pass | `bash checks/fourstate.sh`, beside run 024 |
 | Model round trip | lossless | every round trip of `python3 model/check.py`, both revisions | `python3 model/check.py` |
-| Coding efficiency | none given | 0.15 bits per pixel for a flat frame, 18.2 for the textured case | `python3 model/efficiency.py` |
-| Core clock at SS with 5% OCV, 30 ps | slack not negative | +26.3 ps at placement, +9.8 ps at global route, +14.9 ps routed | runs 017, 020 |
-| Instances | about 50,000 | 136,721 routed instances without fillers; sign-off counts 128,244 placed cells | runs 017, 020 |
-| Utilization at the floorplan | 56% | 56.1% | run 014, `make check-floorplan` |
-| Core aspect ratio | 1.6:1 | 281.9 x 176.0 um | run 014 |
+| Coding efficiency | none given | 0.15 bits per pixel for a flat frame, 18.2 for the textured case (revision 1: 0.15 and 18.8) | `python3 model/efficiency.py` |
+| Core clock at SS with 5% OCV, 30 ps | slack not negative | -5.4 ps on two endpoints of one coder lane's range register (func, SS); +0.2 ps at global route | run 024; run 021 |
+| Hold in both modes at SS, TT and FF | slack not negative | met in both modes at every corner, worst +0.7 ps at FF | run 024 |
+| Slew, capacitance | at most 0.32 ns | no violation | run 024 |
+| Instances | about 50,000 | 126,098 synthesized cells; sign-off counts 141,438 placed cells with taps | run 024 |
+| Outline | die at most 52,000 um2 | 286.421 x 180.513 um, 51,703 um2, fixed since RTL freeze | `make check-floorplan`, run 024 |
+| Utilization at the floorplan | 56% | 56.1% at the floorplan, 55.5% after placement | run 021, `make check-floorplan` |
+| Core aspect ratio | 1.6:1 | 282.4 x 176.3 um (1.602) | `make check-floorplan` |
 | Pin sides | pix west, cod east, ring south | pass | `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | runs 014, 016 |
-| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,545 scan flops | run 014, `make check-floorplan` |
-| SLVT share | at most 35% | 5.8% | `checks/cell_mix.tcl` on run 017's final database |
-| Static IR drop | 2% per rail | 1.83% at the workload's 99.0 mW (TT, with the macro powers); the flow's own analysis at SS reads 3.54% | run 020 |
-| Power | none given | 99.0 mW on the testbench's workload run at 1.0 GHz, TT | run 020 |
-| LVS | clean | pass | run 020 |
-| DRC | clean | pass on 111 of the die's 551 windows; 52,577 markers in the 16 rules that stock blocks break are not judged | run 020 |
-| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the technology LEF has no antenna rule) | run 020 |
-| Setup and hold in both modes at SS, TT and FF | slack not negative | setup met in every mode and corner (+14.9 ps); hold misses by 2.1 ps at FF on two endpoints (`core_rst_n` into its synchronizer); clocks, constraints and exceptions pass | run 020 |
-| Slew | at most 0.32 ns | 46 pins over at SS, 38 at TT, 71 at FF (worst 0.364 ns), on four nets | run 020 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | run 021 |
+| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,833 scan flops, shift passes through every chain of the final netlist | run 021, beside run 024 |
+| SLVT share | at most 35% | 5.1% | `checks/cell_mix.tcl` beside run 024 |
+| Static IR drop | 2% per rail | fails on VDD: 2.47% (17.3 mV) at two BUFx24 clock buffers on one rail at the end of a short row beside map SRAM 0; VSS 1.68%; at TT with the workload's 100.2 mW and the SRAM powers | run 024 |
+| Power | none given | 100.2 mW on the testbench's workload run at 1.0 GHz, TT (clock network 20.5 mW, SRAMs 53.7 mW) | run 024 |
+| LVS | clean | pass | run 024 |
+| DRC | clean | pass on 111 of the die's 551 windows; 52,943 markers in the 17 rules that stock blocks break are not judged | run 024 |
+| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the kit has no antenna rule) | run 024 |
 
 The design is more than twice the planned 50,000 instances. Run 002 and
 `doc/design_review.rst` (finding R15) give where the cells go. No lane count
 reaches the budget, and four lanes miss the rate (2.0746 cycles per pixel),
 so six lanes are kept (run 004).
 
-The RTL check fails on run 017 because flat synthesis merged the registers
-that the three components' `lift_l1` and `lift_l25` instances hold in common
-(the column counters of units that run in lockstep). Those registers have no
-reset, so a merged register equals its copies only once they are loaded, and
-the check compares from matching start states. Since `5f309e9` synthesis
-keeps the lifting units' registers and every state register's binary code
-(`flow/synth_keep.tcl`). The last difference came from a packer register
-whose two low bits are always 01 once loaded, which synthesis took as
-constants from the start, so the RTL now states them. The check passes on the
-synthesized netlist of that flow; the routed database of that flow does not
-exist yet.
+The drop figures need their inputs beside them. Sign-off's analysis, the one
+judged against the 2% limit, is at TT (0.7 V) with the activity of the
+testbench's workload run and the specification's SRAM powers (3.0, 2.0 and
+1.5 mW per 256x128, 256x64 and 256x32), fed at the block's 13 M9 straps of
+each rail. The flow's own analysis in its final report is at SS (0.63 V)
+with the tool's default activity, 215 mW in all, and the SRAMs' Liberty
+power: 3.87% on VDD and 3.51% on VSS for run 021 (3.54% and 3.65% for run 017). It draws about twice the current at a lower supply, and
+is not judged (review R26).
 
-Hold and slew miss on run 017 by 2.1 ps and 0.044 ns. An ECO route on that
-database costs about two hours at 42 GB, because the router's first three
-passes cover the whole die whenever a marker is left (runs 017 and 019). The
-flow at `5f309e9` therefore removes the causes before routing: placement's
-repair limits fanout to 32, which splits the three nets of about a hundred
-loads, and hold repair aims at 20 ps instead of 10, against the 11.7 ps that
-run 017 lost between global route and extraction. The ECO stage stays for
-what is left.
+Setup misses by 5.4 ps on one lane's range update, a path that the
+specification keeps in one cycle. The ECO round on the routed database mended
+it with one threshold swap and one removed buffer, but its detailed route
+covers the whole die and needs the same 40 GB as the first route, and the
+kernel stopped it when other jobs ran beside it (run 021). The flow now runs
+`repair_design` in that round only where the extraction finds a violator
+(seven needless buffers in run 021). A reroute of only the changed nets is
+prototyped in run 023.
 
 ## Work items
 
 | Item | State |
 |---|---|
-| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15), and CI should take about 45 minutes on an idle machine against the 20 aimed at (an estimate from run 018, where all 11 steps passed) |
-| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: designed clock tree (run 013), routed database and GDS (runs 014, 016, 017), the whole sign-off of run 017's final database in both modes at SS, TT and FF (run 020: 24 checks pass, DRC and LVS among them), coverage 99.2% of lines and 98.9% of branches, RTL frozen at `5f309e9`; open in `signoff/pending`: hold (-2.1 ps), slew (71 pins at FF) and the RTL check on the routed netlist, whose fixes in the flow at `5f309e9` (run 021) have reached global route; CI passed 11 of 11 steps on a clean clone of `605ee47` |
+| Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15) |
+| First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
+| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check now pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28 are entered. Open: setup (-5.4 ps), whose ECO round was stopped by the out-of-memory killer; the drop on VDD (2.47%) at two clock buffers beside map SRAM 0; the timed rebuild from a clean checkout; an ECO round of under 30 minutes (R24). CI passed 11 of 11 steps on a clean clone of `ce691c1` in 62 minutes beside other jobs, with the placed-design checks side by side (R27) |
+| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); `make views` with its checks, tried on run 017. Open: the ECO stage on the routed database, the revision's sign-off configuration (`[files]`, `[frozen]`), the views of both signed-off revisions, the release run |
 
 ## Tools
 
