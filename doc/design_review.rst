@@ -112,8 +112,9 @@ eight more, R29 to R36.
      - moderate
      - Plan corrected; lane count chosen for size, rate measured. Because
        m_P equals m_top or m_bot, one of the two half codes is a single bin,
-       so the model finds at most 9 modeled bins per record and 15 per group.
-       The bound of 7.5 per pixel stands.
+       so the model finds at most 9 modeled bins per record and 15 per group,
+       which bounds a stripe at 6.75 per pixel. The base model checks the
+       looser 7.5, the revision 1 model 6.75 in both revisions (R35).
      - Testbench run ``workload``; bins per lane in ``python3 model/check.py``.
    * - R12
      - With every stripe coded on its own, the records that depend on a
