@@ -23,15 +23,19 @@ The runs of the flow and their records are in `runs/`.
 Function figures are from commit `5f309e9`, the last change to the RTL,
 the testbench or the model, unless a row names another. Layout and sign-off
 figures are from run 024, the whole sign-off of run 021's final database.
-Run 021 was built from the RTL of `5f309e9` by the flow of `73d1df8`, whose
-outline `c7aea01` then fixed at the same figures (the floorplan written with
-them is identical). Its detailed route found its own pin access, which the
-flow since `eae491a` takes from global route. Its final database was written
-without the ECO round, whose route the out-of-memory killer stopped (run
-021). The block is flat, so its sign-off timing is flat timing.
+Run 021 was built from the RTL of `5f309e9` by the flow of `73d1df8`.
+Commit `c7aea01` then fixed the outline at run 021's figures, and the
+floorplan written with them is identical. Run 021's detailed route found its
+own pin access, which the flow takes from global route since `eae491a`. Its
+final database was written without the ECO round, whose route the
+out-of-memory killer stopped (run 021). The block is flat, so its sign-off
+timing is flat timing.
 
-Run 024 ended `SIGNOFF FAIL`. 24 checks passed. Two failed only on pending rows (electrical and the RTL check) that had nothing left to cover, and are removed. What stays open, in `signoff/pending`, is setup at SS (-5.4 ps on two endpoints) and the static drop on VDD (2.47% against 2%). The block is not signed
-off.
+Run 024 ended `SIGNOFF FAIL`, with 24 checks passed. Two checks failed only
+on pending rows (electrical and the RTL check) that had nothing left to
+cover, and those rows are removed. Setup at SS (-5.4 ps on two endpoints)
+and the static drop on VDD (2.47% against 2%) stay open in
+`signoff/pending`. The block is not signed off.
 
 The RTL is frozen at commit `5f309e9`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test. Revision 1
