@@ -280,9 +280,11 @@ eight more, R29 to R36.
        ``repair_design`` only where the extraction finds a violator. Run
        021's round (8 cells added, 1 resized, 17 nets) held 38.5 GB in the
        router's first pass, as much as the first route, and was stopped by
-       the out-of-memory killer. A reroute of only the changed nets' regions
-       is not in the flow yet.
-     - Open: run 021 (ECO stage).
+       the out-of-memory killer. Routing only the changed nets, with every
+       other net frozen as special wiring in a session of their own, took
+       80 nets to 0 markers in 23 minutes at 3 threads and 5.9 GB, every
+       untouched wire kept (run 023). The ECO stage does not call it yet.
+     - Runs 021 and 023; open until the ECO stage uses it.
    * - R25
      - The three map SRAMs stand in one row with their pins east, 4 um apart,
        so two pin edges face the back of the next macro across a narrow

@@ -245,6 +245,15 @@ cells where so marked.
      - n/a
      - n/a
      - n/a
+   * - 023 ECO route of the changed nets
+     - test edits of 40 and 150 cells on 017's routed database, routed in a session of their own
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers
+     - n/a
+     - n/a
    * - 024 full sign-off of 021
      - final database and GDS of 021, no ECO
      - -5.4

@@ -92,7 +92,7 @@ covers the whole die and needs the same 40 GB as the first route, and the
 kernel stopped it when other jobs ran beside it (run 021). The flow now runs
 `repair_design` in that round only where the extraction finds a violator
 (seven needless buffers in run 021). A reroute of only the changed nets is
-prototyped in run 023.
+tried in run 023: routed in a session where every other net is frozen, 80 nets took 23 minutes and 5.9 GB, with every untouched wire kept.
 
 ## Work items
 
@@ -101,7 +101,7 @@ prototyped in run 023.
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
-| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check now pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28 are entered. Open: setup (-5.4 ps), whose ECO round was stopped by the out-of-memory killer; the drop on VDD (2.47%) at two clock buffers beside map SRAM 0; the timed rebuild from a clean checkout; an ECO round of under 30 minutes (R24). CI passed 11 of 11 steps on a clean clone of `ce691c1` in 62 minutes beside other jobs, with the placed-design checks side by side (R27) |
+| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check now pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28 are entered. Open: setup (-5.4 ps), whose ECO round was stopped by the out-of-memory killer; the drop on VDD (2.47%) at two clock buffers beside map SRAM 0; the timed rebuild from a clean checkout; an ECO round of under 30 minutes in the flow (R24), whose method routes 80 changed nets in 23 minutes at 5.9 GB in run 023 but is not yet called by the ECO stage. CI passed 11 of 11 steps on a clean clone of `ce691c1` in 62 minutes beside other jobs, with the placed-design checks side by side (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); `make views` with its checks, tried on run 017. Open: the ECO stage on the routed database, the revision's sign-off configuration (`[files]`, `[frozen]`), the views of both signed-off revisions, the release run |
 
 ## Tools
