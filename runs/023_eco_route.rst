@@ -54,11 +54,15 @@ wires kept their markers to the last pass. Eight access points a pin gave
 most pins a way out, and a cell whose pin stays blocked is moved and its
 nets routed again in a second round, which ends at ten passes.
 
-On the 40-cell edit every untouched net kept its wire exactly, the clock
-nets among them, and no instance moved (a script compares wire dumps of the
-database before and after)::
+On both edits every untouched net kept its wire exactly, the clock nets
+among them, and no existing instance moved (a script compares wire dumps of
+the database before and after). For the 40-cell and the 150-cell edit::
 
    untouched nets compared 128276, wires differing 0 (clock 0), missing 0
+   special nets: same
+   instances moved or changed 0, lost 0
+
+   untouched nets compared 128158, wires differing 0 (clock 0), missing 0
    special nets: same
    instances moved or changed 0, lost 0
 
@@ -68,7 +72,7 @@ and sign-off's routing check passes on the result::
 
 The peak falls from about 40 GB to 5 or 6 GB, and a round of a few dozen
 nets takes 23 minutes at three threads beside another route, against about
-two hours. The routing check of the 150-cell result had not finished at the
-end of this session, and its wire comparison was not run. The method is not
+two hours. The routing check of the 150-cell result had not finished when this
+record was written. The method is not
 yet called by the ECO stage (``flow/eco.tcl``), and it was not timed at
 more threads or alone on the machine.
