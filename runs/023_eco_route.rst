@@ -72,7 +72,6 @@ and sign-off's routing check passes on the result::
 
 The peak falls from about 40 GB to 5 or 6 GB, and a round of a few dozen
 nets takes 23 minutes at three threads beside another route, against about
-two hours. The routing check of the 150-cell result had not finished when this
-record was written. The method is not
+two hours. The routing check passes on the 150-cell result too (1,634 s). The method is not
 yet called by the ECO stage (``flow/eco.tcl``), and it was not timed at
 more threads or alone on the machine.
