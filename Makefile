@@ -65,7 +65,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 # The ECO repairs the routed and filled database and writes 5_route.odb, which the final stage reads.
 # Its extraction runs in a session of its own (see flow/eco.tcl).
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl
+	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract

@@ -283,8 +283,11 @@ eight more, R29 to R36.
        the out-of-memory killer. Routing only the changed nets, with every
        other net frozen as special wiring in a session of their own, took
        80 nets to 0 markers in 23 minutes at 3 threads and 5.9 GB, every
-       untouched wire kept (run 023). The ECO stage does not call it yet.
-     - Runs 021 and 023; open until the ECO stage uses it.
+       untouched wire kept (run 023). The whole ECO stage on run 017's
+       database, with the stage's own repair, routed 55 nets to 0 markers in
+       two rounds (31 minutes of routing at 3 threads, 6.2 GB). The ECO
+       stage calls it since this finding's fix landed.
+     - Run 023; the rebuild's ECO stage gives its time inside the flow.
    * - R25
      - The three map SRAMs stand in one row with their pins east, 4 um apart,
        so two pin edges face the back of the next macro across a narrow

@@ -9,4 +9,9 @@ export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_ROUNDS = 6
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_GUARD = 50
-export ECO_ROUTE_ATTEMPTS = 4
+# the changed nets' route (flow/eco_route.tcl, run 023): kept margin in um, access points a pin,
+# iterations a round, and rounds
+export ECO_ROUTE_MARGIN = 3
+export ECO_ROUTE_MIN_ACCESS_POINTS = 8
+export ECO_ROUTE_END_ITERATION = 10
+export ECO_ROUTE_ROUNDS = 3

@@ -277,47 +277,17 @@ if {$added + $resized + $removed + $rerouted == 0} {
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 
-  # detailed route with the flow's settings
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend arguments -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-  # An untouched net can lose the access point of a pin next to a changed cell, which stops the
-  # router with DRT-1231. Its wires are destroyed as well and the router is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        error "eco: detailed route failed: no access point on $pin, whose net has no wires to remove"
-      }
-      puts "eco: DRT-1231 on $pin, net [[$iterm getNet] getName] rerouted"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+  # Only the changed nets are routed, in a session where every other net is frozen (run 023):
+  # a whole-die detailed route took about two hours and 40 GB for a few cells (runs 017 to 021).
+  set eco_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend eco_nets [$net getName]
     }
   }
-  set markers [drt::detailed_route_num_drvs]
-
-  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    for {set iteration 0} {$iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr iteration} {
-      repair_antennas
-      log_cmd detailed_route {*}$arguments
-      set markers [drt::detailed_route_num_drvs]
-    }
-  }
+  set eco_cells [dict keys $changed]
+  source [file join [file dirname [info script]] eco_route.tcl]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -1,9 +1,7 @@
-# On a routed database the router covers the whole die in each of its first passes, and it moves
-# untouched wires near its markers. The changed nets (eco_nets) are therefore routed in a session
-# of its own, on a copy of this database in which every other net is frozen as special wiring
-# (flow/eco_route_scratch.tcl), and their wires are copied back here. No other wire is written.
-# A new cell whose pin stays blocked by frozen wires is moved, if it is one of eco_cells, and its
-# nets are routed again in a further round.
+# On a routed database the router passes over the whole die and moves untouched wires near its
+# markers, so the changed nets (eco_nets) are routed in a session of its own on a copy in which
+# every other net is frozen as special wiring, and only their wires are copied back. A new or
+# resized cell (eco_cells) whose pin stays blocked by frozen wires is moved for a further round.
 source [file join [file dirname [info script]] eco_wires.tcl]
 set route_start [clock seconds]
 set route_block [ord::get_db_block]
@@ -170,4 +168,4 @@ for {set route_round 1} {1} {incr route_round} {
   }
   log_cmd global_route -end_incremental
 }
-puts "eco route: $markers router markers after $route_round rounds, [expr {[clock seconds] - $route_start}] s"
+puts "eco route: $markers router markers after round $route_round, [expr {[clock seconds] - $route_start}] s"

@@ -88,16 +88,19 @@ foreach name $eco_nets {
   }
 }
 set keep_table [area_table $keep]
-set inside {}
+# grid steps beyond the die count as kept, since nothing lies there
+set outside {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$origin_x + $column * $dbu}]
     set y [expr {$origin_y + $row * $dbu}]
-    lappend inside [expr {[count $keep_table [expr {$x - $dbu}] [expr {$y - $dbu}] \
-                             [expr {$x + $dbu}] [expr {$y + $dbu}]] < 9}]
+    lassign [cell_range [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]] \
+      column1 row1 column2 row2
+    lappend outside [expr {[count $keep_table [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] \
+                              [expr {$y + $dbu}]] < ($column2 - $column1 + 1) * ($row2 - $row1 + 1)}]
   }
 }
-set outside_table [area_table $inside]
+set outside_table [area_table $outside]
 puts "eco route: [llength $eco_nets] nets, [tcl::mathop::+ {*}$keep] of [llength $keep] um2 kept,\
   [expr {[clock seconds] - $start}] s"
 
