@@ -78,6 +78,150 @@ foreach pair $sram_clocks {
 }
 global_connect
 
+# Large clock buffers draw the block's largest peak currents. Run 024's worst VDD drop (17.3 mV,
+# limit 14) lay under two BUFx24 of the register tree that sat on one rail, at a row end against
+# the back of map SRAM 0, where the rail is fed from one side only. A clock buffer of drive 12 or
+# more within one M5 strap pitch of a macro edge that ends its row moves clear of it, to a place
+# off the rails of the other such buffers (a rail serves the rows on both sides of it). Spreading
+# every pair on a shared rail moved 461 of 1,291 buffers and cost 47 ps of setup (run 026).
+# hook scripts are sourced inside a procedure, so the procedures below share these by namespace
+namespace eval spread {}
+set spread::dbu $dbu
+set spread::clear [expr {round(5.4 * $dbu)}]
+set spread::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spread::halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set spread::core [$block getCoreArea]
+set spread::macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend spread::macros [$inst getBBox]
+  }
+}
+
+proc large_clock_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx(12|12f|16f|24)_} [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clkbuf_* [$inst getName]])} {
+      lappend buffers $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+}
+
+# a box {x1 y1 x2 y2} that ends a row within the clearance of a macro
+proc near_macro {box} {
+  set clear $spread::clear
+  set halo $spread::halo
+  lassign $box x1 y1 x2 y2
+  foreach macro $spread::macros {
+    if {$y2 <= [$macro yMin] - $halo || $y1 >= [$macro yMax] + $halo} continue
+    if {$x2 > [$macro xMin] - $clear && $x1 < [$macro xMax] + $clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# two boxes on a shared rail (same or adjacent rows) within the clearance
+proc shared_rail {a b} {
+  set clear $spread::clear
+  set row_height $spread::row_height
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {abs($ay1 - $by1) < 2 * $row_height && $ax2 > $bx1 - $clear && $ax1 < $bx2 + $clear}]
+}
+
+proc buffer_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc crowded {box others} {
+  if {[near_macro $box]} {
+    return 1
+  }
+  foreach other $others {
+    if {[shared_rail $box $other]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spread_clock_buffers {block} {
+  set clear $spread::clear
+  set row_height $spread::row_height
+  set core $spread::core
+  set kept {}
+  set moved 0
+  set stuck 0
+  foreach inst [large_clock_buffers $block] {
+    set box [buffer_box $inst]
+    if {![near_macro $box]} {
+      lappend kept $box
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    set found ""
+    set fallback ""
+    # nearest first: sideways by a clearance, or two rows up or down, out to eight steps
+    foreach step {1 2 3 4 5 6 7 8} {
+      foreach {dx dy} [list [expr {$step * ($clear + $width)}] 0 [expr {-$step * ($clear + $width)}] 0 \
+                           0 [expr {2 * $step * $row_height}] 0 [expr {-2 * $step * $row_height}]] {
+        set candidate [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+        lassign $candidate cx1 cy1 cx2 cy2
+        if {$cx1 < [$core xMin] || $cx2 > [$core xMax] || $cy1 < [$core yMin] || $cy2 > [$core yMax]} continue
+        if {$fallback eq "" && ![near_macro $candidate]} {
+          set fallback $candidate
+        }
+        if {![crowded $candidate $kept]} {
+          set found $candidate
+          break
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} {
+      set found $fallback
+    }
+    if {$found eq ""} {
+      incr stuck
+      lappend kept $box
+      continue
+    }
+    $inst setLocation [lindex $found 0] [lindex $found 1]
+    lappend kept $found
+    incr moved
+  }
+  return [list $moved $stuck]
+}
+
+proc crowded_clock_buffers {block} {
+  set crowded 0
+  foreach inst [large_clock_buffers $block] {
+    set box [buffer_box $inst]
+    if {[near_macro $box]} {
+      incr crowded
+      puts "clock: [$inst getName] ([[$inst getMaster] getName]) stays crowded at\
+        ([expr {double([lindex $box 0]) / $spread::dbu}], [expr {double([lindex $box 1]) / $spread::dbu}])"
+    }
+  }
+  return $crowded
+}
+
+puts "clock: [llength [large_clock_buffers $block]] clock buffers of drive 12 or more,\
+  [crowded_clock_buffers $block] at macro row ends"
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [spread_clock_buffers $block] moved stuck
+  detailed_placement
+  set left [crowded_clock_buffers $block]
+  puts "clock: spreading round $round moved $moved clock buffers ($stuck without room off the macro), $left left at macro row ends"
+  if {$left == 0} break
+}
+
 # port budgets count from the mean clock arrival, so the SDC is read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -157,142 +301,8 @@ if {[worst_slack -max] < 0} {
   repair_timing_helper -setup
 }
 puts "clock: setup worst slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-
-# Large clock buffers draw the block's largest peak currents. Run 024's worst VDD drop (17.3 mV,
-# limit 14) lay under two BUFx24 of the register tree that sat on one rail, at a row end against
-# the back of map SRAM 0, where the rail is fed from one side only. Each clock buffer of drive 12
-# or more keeps one M5 strap pitch from every macro edge that ends its row, and from the rails of
-# every other such buffer (a rail serves the rows on both sides of it).
-# hook scripts are sourced inside a procedure, so the procedures below share these by namespace
-namespace eval spread {}
-set spread::dbu $dbu
-set spread::clear [expr {round(5.4 * $dbu)}]
-set spread::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set spread::core [$block getCoreArea]
-set spread::macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend spread::macros [$inst getBBox]
-  }
-}
-
-proc large_clock_buffers {block} {
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^BUFx(12|12f|16f|24)_} [[$inst getMaster] getName]]} continue
-    set net [[$inst getFirstOutput] getNet]
-    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clkbuf_* [$inst getName]])} {
-      lappend buffers $inst
-    }
-  }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
-}
-
-# a box {x1 y1 x2 y2} that ends a row within the clearance of a macro
-proc near_macro {box} {
-  set clear $spread::clear
-  set row_height $spread::row_height
-  lassign $box x1 y1 x2 y2
-  foreach macro $spread::macros {
-    if {$y2 <= [$macro yMin] - $row_height || $y1 >= [$macro yMax] + $row_height} continue
-    if {$x2 > [$macro xMin] - $clear && $x1 < [$macro xMax] + $clear} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# two boxes on a shared rail (same or adjacent rows) within the clearance
-proc shared_rail {a b} {
-  set clear $spread::clear
-  set row_height $spread::row_height
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {abs($ay1 - $by1) < 2 * $row_height && $ax2 > $bx1 - $clear && $ax1 < $bx2 + $clear}]
-}
-
-proc buffer_box {inst} {
-  set box [$inst getBBox]
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc crowded {box others} {
-  if {[near_macro $box]} {
-    return 1
-  }
-  foreach other $others {
-    if {[shared_rail $box $other]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc spread_clock_buffers {block} {
-  set clear $spread::clear
-  set row_height $spread::row_height
-  set core $spread::core
-  set kept {}
-  set moved 0
-  set stuck 0
-  foreach inst [large_clock_buffers $block] {
-    set box [buffer_box $inst]
-    if {![crowded $box $kept]} {
-      lappend kept $box
-      continue
-    }
-    lassign $box x1 y1 x2 y2
-    set width [expr {$x2 - $x1}]
-    set found ""
-    # nearest first: sideways by a clearance, or two rows up or down, out to four steps
-    foreach step {1 2 3 4} {
-      foreach {dx dy} [list [expr {$step * ($clear + $width)}] 0 [expr {-$step * ($clear + $width)}] 0 \
-                           0 [expr {2 * $step * $row_height}] 0 [expr {-2 * $step * $row_height}]] {
-        set candidate [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
-        lassign $candidate cx1 cy1 cx2 cy2
-        if {$cx1 < [$core xMin] || $cx2 > [$core xMax] || $cy1 < [$core yMin] || $cy2 > [$core yMax]} continue
-        if {![crowded $candidate $kept]} {
-          set found $candidate
-          break
-        }
-      }
-      if {$found ne ""} break
-    }
-    if {$found eq ""} {
-      incr stuck
-      lappend kept $box
-      continue
-    }
-    $inst setLocation [lindex $found 0] [lindex $found 1]
-    lappend kept $found
-    incr moved
-  }
-  return [list $moved $stuck]
-}
-
-proc crowded_clock_buffers {block} {
-  set kept {}
-  set crowded 0
-  foreach inst [large_clock_buffers $block] {
-    set box [buffer_box $inst]
-    if {[crowded $box $kept]} {
-      incr crowded
-      puts "clock: [$inst getName] ([[$inst getMaster] getName]) stays crowded at\
-        ([expr {double([lindex $box 0]) / $spread::dbu}], [expr {double([lindex $box 1]) / $spread::dbu}])"
-    }
-    lappend kept $box
-  }
-  return $crowded
-}
-
-puts "clock: [llength [large_clock_buffers $block]] clock buffers of drive 12 or more,\
-  [crowded_clock_buffers $block] crowded before spreading"
-for {set round 1} {$round <= 3} {incr round} {
-  lassign [spread_clock_buffers $block] moved stuck
-  detailed_placement
-  set left [crowded_clock_buffers $block]
-  puts "clock: spreading round $round moved $moved clock buffers ($stuck without room), $left crowded after legalizing"
-  if {$left == 0} break
-}
+detailed_placement
+set left [crowded_clock_buffers $block]
+puts "clock: $left clock buffers of drive 12 or more at macro row ends after the last legalization"
 check_placement -verbose
 global_connect
