@@ -89,7 +89,8 @@ namespace eval spread {}
 set spread::dbu $dbu
 set spread::clear [expr {round(5.4 * $dbu)}]
 set spread::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set spread::halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# rows stop 1 um from a macro (MACRO_ROWS_HALO_Y, which this stage does not see)
+set spread::halo [expr {round(1.0 * $dbu)}]
 set spread::core [$block getCoreArea]
 set spread::macros {}
 foreach inst [$block getInsts] {
