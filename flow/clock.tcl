@@ -78,6 +78,110 @@ foreach pair $sram_clocks {
 }
 global_connect
 
+# Large clock buffers draw the block's largest peak currents. Run 024's worst VDD drop (17.3 mV,
+# limit 14) lay under two BUFx24 of the register tree at a row end against the back of map SRAM 0,
+# where the rail is fed from one side only. A clock buffer of drive 12 or more that ends its row
+# within one M5 strap pitch of a macro moves out to that pitch, ahead of timing repair.
+# Hook scripts are sourced inside a procedure, so the procedures below share these by namespace.
+namespace eval spread {}
+set spread::dbu $dbu
+set spread::clear [expr {round(5.4 * $dbu)}]
+# rows stop 1 um from a macro (MACRO_ROWS_HALO_Y, which this stage does not see)
+set spread::halo [expr {round(1.0 * $dbu)}]
+set spread::core [$block getCoreArea]
+set spread::macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend spread::macros [$inst getBBox]
+  }
+}
+
+proc large_clock_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx(12|12f|16f|24)_} [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clkbuf_* [$inst getName]])} {
+      lappend buffers $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+}
+
+# a box {x1 y1 x2 y2} that ends a row within the clearance of a macro
+proc near_macro {box} {
+  set clear $spread::clear
+  set halo $spread::halo
+  lassign $box x1 y1 x2 y2
+  foreach macro $spread::macros {
+    if {$y2 <= [$macro yMin] - $halo || $y1 >= [$macro yMax] + $halo} continue
+    if {$x2 > [$macro xMin] - $clear && $x1 < [$macro xMax] + $clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc spread_clock_buffers {block} {
+  set clear $spread::clear
+  set moved 0
+  set stuck 0
+  foreach inst [large_clock_buffers $block] {
+    set box [buffer_box $inst]
+    if {![near_macro $box]} continue
+    lassign $box x1 y1 x2 y2
+    set found ""
+    foreach macro $spread::macros {
+      if {$y2 <= [$macro yMin] - $spread::halo || $y1 >= [$macro yMax] + $spread::halo} continue
+      if {$x2 <= [$macro xMin] - $clear || $x1 >= [$macro xMax] + $clear} continue
+      # out the nearer side, one clearance from the edge
+      if {$x1 + $x2 < [$macro xMin] + [$macro xMax]} {
+        set x [expr {[$macro xMin] - $clear - ($x2 - $x1)}]
+      } else {
+        set x [expr {[$macro xMax] + $clear}]
+      }
+      set found [list $x $y1 [expr {$x + $x2 - $x1}] $y2]
+      break
+    }
+    if {$found eq "" || [lindex $found 0] < [$spread::core xMin] || [lindex $found 2] > [$spread::core xMax]
+        || [near_macro $found]} {
+      incr stuck
+      continue
+    }
+    $inst setLocation [lindex $found 0] [lindex $found 1]
+    incr moved
+  }
+  return [list $moved $stuck]
+}
+
+proc row_end_clock_buffers {block} {
+  set count 0
+  foreach inst [large_clock_buffers $block] {
+    set box [buffer_box $inst]
+    if {[near_macro $box]} {
+      incr count
+      puts "clock: [$inst getName] ([[$inst getMaster] getName]) stays at a macro row end at\
+        ([expr {double([lindex $box 0]) / $spread::dbu}], [expr {double([lindex $box 1]) / $spread::dbu}])"
+    }
+  }
+  return $count
+}
+
+puts "clock: [llength [large_clock_buffers $block]] clock buffers of drive 12 or more,\
+  [row_end_clock_buffers $block] at macro row ends"
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [spread_clock_buffers $block] moved stuck
+  detailed_placement
+  set left [row_end_clock_buffers $block]
+  puts "clock: round $round moved $moved clock buffers ($stuck without room off the macro), $left left at macro row ends"
+  if {$left == 0} break
+}
+
 # port budgets count from the mean clock arrival, so the SDC is read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -157,7 +261,8 @@ if {[worst_slack -max] < 0} {
   repair_timing_helper -setup
 }
 puts "clock: setup worst slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-
 detailed_placement
+set left [row_end_clock_buffers $block]
+puts "clock: $left clock buffers of drive 12 or more at macro row ends after the last legalization"
 check_placement -verbose
 global_connect
