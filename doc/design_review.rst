@@ -262,7 +262,11 @@ eight more, R29 to R36.
        sign-off run; the ECO stage runs no router when it changes nothing.
        The detailed route of run 021 took 2 h 32 min at 12 threads beside
        other jobs (2 h 40 min at 8 threads in run 017).
-     - Open: the timed rebuild from a clean checkout has not been run.
+     - Run 026 rebuilt the base revision from a clean checkout on a new
+       machine: synthesis 8 min, floorplan 3 min, placement 25 min at 12
+       threads, clock tree 20 min and global route 34 min at 7 threads.
+       Open: the stages from detailed routing on, and the whole timed
+       ``make signoff``.
    * - R23
      - Detailed routing peaked at 41 to 43 GB of the machine's 48 GiB, so
        nothing large could run beside it.
@@ -431,3 +435,27 @@ eight more, R29 to R36.
      - The revision 1 model's damaged streams in ``model/check.py`` include
        a frame trailer with revision 2, which the decoder rejects; with the
        decoder made to accept revision 2, that case fails.
+   * - R37
+     - Rows stop 1 um from a macro and at the core's edge, and the last M5
+       strap can lie up to 5.4 um short of a row end, so a cell there draws
+       its current from one side of the rail. The clock tree leaves many of
+       its largest buffers at macro row ends (245 of 1,291 of drive 12 or
+       more), and run 024's worst VDD point (2.47%) was two of them.
+     - serious
+     - The clock stage moves each such buffer 5.4 um clear of the macro
+       before its timing repair (239 moved). Global route then ends at
+       +0.8 ps, and the flow's own analysis at run 024's worst point falls
+       from 20.8 to 12.3 mV. Row ends at the core's edge (the packer's
+       clock leaves, 19.7 mV in that analysis) and data cells of high drive
+       at row ends are not covered. A strap at each row end, or a core ring
+       that the rails reach, would cover every cell.
+     - Run 026; open until sign-off's drop analysis reads under 2%.
+   * - R38
+     - Two clock-stage runs were stopped during global route's repair, on
+       intermediate rows of its progress table read as its result. One had
+       in fact ended at +0.573 ps, and two commit messages give the misread
+       figures.
+     - minor
+     - Run 026 gives the figures from the logs, and a repair is judged on
+       its ``final`` row.
+     - Run 026.

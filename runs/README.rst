@@ -263,6 +263,42 @@ cells where so marked.
      - 0 (111 of 551 windows)
      - 19,340
      - 141,438 placed cells with taps
+   * - 026 A clean-checkout rebuild, 461 clock buffers moved after the clock stage's repair
+     - global route, stopped in its hold repair
+     - +0.6 (global route)
+     - 0.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 026 B 245 clock buffers moved before repair, kept off shared rails
+     - global route, stopped in its setup repair
+     - -59.2 when stopped
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 026 C no clock buffer moved (run 021's flow)
+     - global route
+     - +0.2
+     - 0.0
+     - +20.0 (flow, fast)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 026 D 239 clock buffers moved out of macro row ends before repair
+     - global route; detailed route started
+     - +0.8
+     - 0.0
+     - +20.0 (flow, fast)
+     - 0
+     - n/a
+     - n/a
+     - 141,547
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

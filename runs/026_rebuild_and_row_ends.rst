@@ -1,0 +1,155 @@
+Rebuild from a clean checkout, and clock buffers at macro row ends
+===================================================================
+
+The machine was replaced before this run, so no stage result was left. The
+base revision was rebuilt in a clean clone with ``make place NUM_CORES=12``
+(commit ``fd35bac``) and then ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` on the later commits named below. The synthesized
+netlist, the floorplan and the placement depend on none of those commits.
+The clock stage reproduced run 021 exactly, down to its hold repair::
+
+   clock: hold round 1, worst slack -255.7 to -182.0 ps, total -38808 to -4367 ps
+   clock: hold round 2, worst slack -182.0 to 11.0 ps, total -4367 to 0 ps
+
+Stage times
+-----------
+
+Times are wall clock from the stage logs, with the thread count of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - Synthesis (Yosys and ABC)
+     - 1
+     - 8 min 12 s
+   * - Floorplan, macros, taps and grid
+     - 12
+     - 2 min 58 s
+   * - Placement (global placement 17 min 26 s)
+     - 12
+     - 25 min 28 s
+   * - Clock tree and its repair
+     - 12 and 7
+     - 16 min 25 s to 20 min 6 s
+   * - Global route and its repair
+     - 7
+     - 33 min 5 s (without the move), 33 min 56 s (with it)
+
+``make place`` took 2,325 s in all. Detailed routing started at 14:10 on
+the database with the move, at 12 threads, and had not ended when this
+record was written.
+
+The worst drop of run 024
+-------------------------
+
+Run 024's worst VDD point (17.3 mV, limit 14 mV) lay under
+``clkbuf_5_0_0_core_clk_regs`` and ``clkbuf_5_1_0_core_clk_regs``, two BUFx24
+at the end of rows that stop against the back of map SRAM 0. Rows stop 1 um
+from a macro, and the last M5 strap can lie up to 5.4 um short of the row end,
+so the rail under such a cell is fed from one side only. The clock tree puts
+many of its largest buffers there, because its branch points fall over the
+macros and legalization pushes the buffers to the nearest free site: 245 of the
+tree's 1,291 clock buffers of drive 12 or more lay within 5.4 um of a macro at
+a row end.
+
+Four rules were tried in the clock stage (``flow/clock.tcl``), all on the same
+placement:
+
+A. After timing repair, every such buffer at a macro row end or within 5.4 um
+   of another on a shared rail moved to the nearest free place: 461 buffers
+   moved, 40 found no room.
+B. The same before timing repair, for the row ends alone, with the new place
+   kept off the other buffers' rails: 245 moved.
+C. No move (run 021's flow).
+D. Before timing repair, each buffer at a macro row end moves straight out to
+   5.4 um from the macro, and nothing else: 239 moved, 28 stayed where the
+   legalizer put them back, and 6 had no room inside the core.
+
+Runs A and B were stopped during global route's repair, on a misreading of
+its progress table: its rows stood at -51 ps and -59 ps, and those were
+mistaken for the end of the repair. The log of run A shows that its setup
+repair in fact ended at +0.573 ps. Its hold repair was then at about 1,000
+buffers, against 286 in run 021, because the buffers moved after the clock
+stage's own hold repair. The messages of commits ``77da3cd`` and ``0cad86e``
+give the misread figures as results. They are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Buffers moved
+     - Setup at the start of global route's repair
+     - Setup after it
+     - Hold buffers of global route
+   * - A
+     - 461
+     - -114.9 ps, 628 endpoints
+     - +0.573 ps
+     - about 1,000 when stopped
+   * - B
+     - 245
+     - -78.3 ps, 591 endpoints
+     - stopped at -59.2 ps
+     - not reached
+   * - C
+     - 0
+     - -88.1 ps, 583 endpoints
+     - +0.177 ps
+     - 286
+   * - D
+     - 239
+     - -84.3 ps, 583 endpoints
+     - +0.786 ps
+     - 344
+
+Run C equals run 021's global route in every figure of its repair. The run
+goes on with rule D, with no overflow at global route (M2 43.6%, M3 36.5%).
+
+The flow's drop analysis on both global-route databases
+(``analyze_power_grid`` at SS with the tool's default activity, 221 mW, every
+top strap a source, wires estimated from global routing) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule C
+     - Rule D
+   * - Worst VDD drop
+     - 22.8 mV (3.26%)
+     - 23.1 mV (3.30%)
+   * - Mean VDD drop
+     - 9.28 mV
+     - 9.28 mV
+   * - ``clkbuf_5_0_0`` and ``clkbuf_5_1_0``
+     - 20.8 mV at x = 32.94 um
+     - 12.3 mV at x = 29.70 um
+   * - ``clkbuf_sram_6``, beside the reversal buffer's SRAM
+     - 21.1 mV at x = 134.51 um
+     - 16.3 mV at x = 137.86 um
+   * - Packer clock leaves at the core's east edge
+     - 19.7 mV
+     - 19.7 mV
+
+With the tool's default activity the worst point of both is a placement
+fanout buffer (``fanout12618``) at a row end against a macro at x = 133 um,
+which the rule leaves alone. Sign-off's analysis uses the workload's
+activity, in which the clock buffers lead. Its figure on run 021 (17.3 mV)
+was 0.83 times the flow's at the same cells (20.8 mV). At that ratio the
+packer clock leaves, at the east end of their rows against the core's edge,
+would read about 16 mV, over the limit. Row ends at the core's edge are fed
+from one side in the same way, and the rule does not cover them.
+
+Not done
+--------
+
+* The detailed route, the ECO, the final stage and the sign-off of rule D.
+* Row ends at the core's edges, and data cells of high drive at any row end.
+  The grid, not the placement, is where both are cured for every cell: a
+  strap along each row end, or a core ring that the rails reach. Either
+  changes the floorplan stage.
+* The flow's drop analysis was run on global-route databases only, with
+  estimated wires.
