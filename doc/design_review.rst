@@ -447,8 +447,11 @@ eight more, R29 to R36.
        +0.8 ps, and the flow's own analysis at run 024's worst point falls
        from 20.8 to 12.3 mV. Row ends at the core's edge (the packer's
        clock leaves, 19.7 mV in that analysis) and data cells of high drive
-       at row ends are not covered. A strap at each row end, or a core ring
-       that the rails reach, would cover every cell.
+       at row ends are not covered. Moving the leaves off the core's edge
+       gained 1 mV, since they stand in a column. M5 straps at 2.7 um in
+       place of 5.4 um took the flow's worst point from 22.2 to 16.0 mV on
+       the same database, about 1.9% at sign-off's ratio, at a routing cost
+       not yet measured.
      - Run 026; open until sign-off's drop analysis reads under 2%.
    * - R38
      - Two clock-stage runs were stopped during global route's repair, on

@@ -143,13 +143,31 @@ packer clock leaves, at the east end of their rows against the core's edge,
 would read about 16 mV, over the limit. Row ends at the core's edge are fed
 from one side in the same way, and the rule does not cover them.
 
+Two probes on rule D's global-route database show where the rest of the
+drop lies. Both estimate wires from placement, where the figures above use
+global routing, so they are compared with a baseline of their own (22.2 mV
+worst, 8.99 mV mean):
+
+* Moving the 19 clock buffers of drive 12 or more that lay within 5.4 um of
+  the core's east and west edges out to 5.4 um changed the worst drop by
+  nothing, and the packer's clock leaves by about 1 mV (19.0 to 18.4 mV at
+  the worst of them). Those leaves stand in a column of BUFx24 at x = 279
+  to 281 um, y = 21 to 33 um, so their drop is the column's, not the row
+  end's.
+* The grid rebuilt by ``pdngen`` from ``flow/pdn.tcl`` on that database read
+  22.2 mV, as the baseline. With the M5 straps at a pitch of 2.7 um in
+  place of 5.4 um it read 16.0 mV worst (2.29%) and 7.41 mV mean, the
+  packer's leaves 15.7 mV, ``clkbuf_5_0_0`` 9.1 mV, and the placement
+  fanout buffer at x = 133 um left the worst points. At the ratio of 0.83
+  between sign-off's figure and the flow's, the worst point would read about
+  13 mV (1.9%). The extra M2-to-M5 via stacks take M3 and M4 tracks, which
+  were not measured.
+
 Not done
 --------
 
 * The detailed route, the ECO, the final stage and the sign-off of rule D.
-* Row ends at the core's edges, and data cells of high drive at any row end.
-  The grid, not the placement, is where both are cured for every cell: a
-  strap along each row end, or a core ring that the rails reach. Either
-  changes the floorplan stage.
+* The denser M5 straps in the flow. They change the floorplan stage, so every
+  later stage is run again, and their cost in routing was not measured.
 * The flow's drop analysis was run on global-route databases only, with
   estimated wires.

@@ -88,11 +88,21 @@ is not judged (review R26).
 Setup misses by 5.4 ps on one lane's range update, a path that the
 specification keeps in one cycle. The ECO round on the routed database mended
 it with one threshold swap and one removed buffer, but its detailed route
-covers the whole die and needs the same 40 GB as the first route, and the
-kernel stopped it when other jobs ran beside it (run 021). The flow now runs
-`repair_design` in that round only where the extraction finds a violator
-(seven needless buffers in run 021). A reroute of only the changed nets is
-tried in run 023: routed in a session where every other net is frozen, 80 nets took 23 minutes and 5.9 GB, with every untouched wire kept.
+covered the whole die and needed the same 40 GB as the first route, and the
+kernel stopped it when other jobs ran beside it (run 021). Since commit
+`3978e2a` the ECO stage routes only the changed nets, in a session where every
+other net is frozen (run 023: the whole stage on run 017's database routed 55
+nets to 0 markers in 31 minutes at 3 threads and 6.2 GB).
+
+Run 026 rebuilt the base revision from a clean checkout on a new machine.
+Since commit `d1147cb` the clock stage moves its largest buffers out of the row
+ends at macros, the cause of run 024's worst VDD point. Global route then ends
+at +0.8 ps, and the flow's own drop analysis at that point falls from 20.8 to
+12.3 mV. The same analysis puts a column of the packer's clock leaves at the
+core's east edge next (19.7 mV), which the move does not cover, so the drop
+may stay over 2% (review R37). Run 026's detailed route had not ended at the
+commit of this README, so the layout and sign-off figures below are still
+run 024's.
 
 ## Work items
 
