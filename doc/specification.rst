@@ -565,8 +565,11 @@ its name and width. The registers whose fan-in changes are:
      - ``response[4]``
      - revision in ``INFO``
    * - ``u_packer``
-     - ``hold_word[36]``, ``out_data[36]``, ``out_data[100]``
+     - ``out_data[36]``, ``out_data[100]``
      - revision in the frame trailer
+
+The packer's ``hold_word[36]`` keeps its next state, because the frame
+trailer is never loaded into ``hold_word`` (run 025).
 
 Size and placement
 ~~~~~~~~~~~~~~~~~~

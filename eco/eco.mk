@@ -4,7 +4,7 @@ ZT_JOBS ?= 3
 # an included file must not take the default goal from the main Makefile
 ZT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: zt-rtl zt-cases zt-bench zt-rev0 zt-estimate FORCE
+.PHONY: zt-rtl zt-cases zt-bench zt-rev0 zt-estimate zt-synth zt-eco zt-final zt-check-bad zt-slack FORCE
 
 # revision 1 is the frozen tree with the patches of eco/, copied part by part;
 # a part is redone when the content of its sources or patch changes, not their
@@ -61,5 +61,86 @@ zt-rev0: zt-rtl
 ZT_ROUTED ?=
 zt-estimate: zt-rtl
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' RESULTS='$(ZT_ROUTED)' bash eco/estimate.sh
+
+# revision 1 synthesized with the flow's settings in a work folder of its own;
+# its netlist is what sign-off's equivalence check holds the ECO to
+ZT_WORK = $(ZT)/orfs
+ZT_RESULTS = $(ZT_WORK)/results/asap7/harbinger_enc/base
+ZT_STAMPS = $(ZT_WORK)/stamps
+ZT_VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ZT)/design.json"))["files"]))')
+ZT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ZT_WORK) NUM_CORES=$(ZT_JOBS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+$(ZT_STAMPS)/synth: zt-rtl FORCE
+	@$(STAMP) $@ $(ZT_VERILOG_FILES) flow/config.mk flow/synth.mk flow/synth_keep.tcl -- $(DONT_USE_CELLS)
+
+$(ZT_RESULTS)/1_2_yosys.v: $(ZT_STAMPS)/synth
+	$(ZT_ORFS) VERILOG_FILES='$(ZT_VERILOG_FILES)' do-yosys-canonicalize do-yosys
+	python3 flow/count_cells.py $@
+
+zt-synth: $(ZT_RESULTS)/1_2_yosys.v
+
+# The ECO reads the database that the base revision's final stage reads, and writes the
+# revision's own, which its final stage takes to GDS. ZT_BASE_STAGE=3_place tries the edit on the
+# placed database, in a work folder of its own (ZT_ECO_WORK).
+ZT_BASE_STAGE ?= 5_route
+ZT_MAX_ADDED = 150
+ZT_ECO_WORK ?= $(ZT_WORK)
+ZT_ECO_RESULTS = $(ZT_ECO_WORK)/results/asap7/harbinger_enc/base
+ZT_ECO_STAMPS = $(ZT_ECO_WORK)/stamps
+ZT_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk \
+  WORK_HOME=$(ZT_ECO_WORK) NUM_CORES=$(ZT_JOBS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ZT_ORFS_ECO = $(subst flow/route.mk,flow/eco.mk,$(ZT_ORFS_ROUTE))
+
+$(ZT_ECO_STAMPS)/eco: $(ZT_RESULTS)/1_2_yosys.v FORCE
+	@$(STAMP) $@ $(RESULTS)/$(ZT_BASE_STAGE).odb $(ZT_RESULTS)/1_2_yosys.v eco/member_correction.v \
+	  $(ZT)/rtl/binarizer_unary.v eco/zt_eco.tcl eco/zt_patch.py eco/zt_netlist.py flow/route.mk \
+	  flow/eco.mk flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl \
+	  -- $(DONT_USE_CELLS) $(ZT_MAX_ADDED)
+
+$(ZT_ECO_RESULTS)/5_route.odb: $(ZT_ECO_STAMPS)/eco
+	rm -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
+	$(ZT_ORFS_ECO) run RUN_SCRIPT=eco/zt_eco.tcl RUN_LOG_NAME_STEM=5_4_zt_eco \
+	  ZT_BASE_ODB=$(RESULTS)/$(ZT_BASE_STAGE).odb ZT_SYNTH=$(ZT_RESULTS)/1_2_yosys.v \
+	  ZT_CORRECTION=eco/member_correction.v ZT_PLAN_DIR=$(ZT_ECO_WORK)/plan ZT_MAX_ADDED=$(ZT_MAX_ADDED)
+	test -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
+	cp $(ZT_ECO_RESULTS)/5_4_zt_eco.odb $@
+	cp $(RESULTS)/$(ZT_BASE_STAGE).sdc $(ZT_ECO_RESULTS)/5_route.sdc
+
+$(ZT_ECO_STAMPS)/final: $(ZT_ECO_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(ZT_ECO_STAMPS)/eco flow/final.tcl
+
+$(ZT_ECO_RESULTS)/6_final.gds: $(ZT_ECO_STAMPS)/final
+	$(ZT_ORFS_ROUTE) do-final do-gds
+
+zt-eco: $(ZT_ECO_RESULTS)/5_route.odb
+zt-final: $(ZT_ECO_RESULTS)/6_final.gds
+
+# The checks of the edit must fail on a correction that leaves the raw ones unmasked: the
+# plan's own comparison, and the proof of the changed cones on the edit made without it. Both
+# run on the database's netlist that the last make zt-eco wrote in the same work folder.
+ZT_BAD = $(ZT_ECO_WORK)/plan_bad
+zt-check-bad: $(ZT_RESULTS)/1_2_yosys.v
+	test -f $(ZT_ECO_WORK)/plan/base.v
+	mkdir -p $(ZT_BAD)
+	sed 's/assign raw_ones = zero ? 4.d0 : raw_length0;/assign raw_ones = raw_length0;/' eco/member_correction.v \
+	  > $(ZT_BAD)/member_correction.v
+	! cmp -s eco/member_correction.v $(ZT_BAD)/member_correction.v
+	if DONT_USE_CELLS='$(DONT_USE_CELLS)' python3 eco/zt_patch.py plan --base $(ZT_ECO_WORK)/plan/base.v \
+	    --revision $(ZT_RESULTS)/1_2_yosys.v --correction $(ZT_BAD)/member_correction.v --out $(ZT_BAD) \
+	    --cache $(ZT_ECO_WORK); then \
+	  echo "the plan's check passed a broken correction" >&2; exit 1; fi
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' python3 eco/zt_patch.py plan --base $(ZT_ECO_WORK)/plan/base.v \
+	  --revision $(ZT_RESULTS)/1_2_yosys.v --correction $(ZT_BAD)/member_correction.v --out $(ZT_BAD) \
+	  --cache $(ZT_ECO_WORK) --unchecked
+	if python3 eco/zt_patch.py cones --base $(ZT_ECO_WORK)/plan/base.v --edits $(ZT_BAD)/edits.json \
+	    --revision $(ZT_RESULTS)/1_2_yosys.v --out $(ZT_BAD)/cones --cache $(ZT_ECO_WORK); then \
+	  echo "the proof of the cones passed a broken correction" >&2; exit 1; fi
+	@echo "both checks rejected the broken correction, as they must"
+
+# setup and hold slack of the changed registers on the base's final database and on the revision's
+zt-slack: $(ZT_ECO_RESULTS)/6_final.gds
+	$(ZT_ORFS_ROUTE) run RUN_SCRIPT=eco/zt_slack.tcl RUN_LOG_NAME_STEM=zt_slack_base ZT_SLACK_RESULTS=$(RESULTS)
+	$(ZT_ORFS_ROUTE) run RUN_SCRIPT=eco/zt_slack.tcl RUN_LOG_NAME_STEM=zt_slack ZT_SLACK_RESULTS=$(ZT_ECO_RESULTS)
 
 .DEFAULT_GOAL := $(ZT_DEFAULT_GOAL)

@@ -3,6 +3,29 @@ include = "signoff/harbinger_enc.limits.toml"
 design = "build/zt/design.json"
 patience = 3
 
+[vars]
+results = "build/zt/orfs/results/asap7/harbinger_enc/base"
+
+# the ECO's database and GDS (make zt-final), and revision 1 synthesized with the flow's settings (make zt-synth)
+[files]
+synth = "build/zt/orfs/results/asap7/harbinger_enc/base/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Revision 1 is an ECO on revision 0's routed database. It adds no flip-flop, and moves no macro,
+# pin or clock-tree cell.
+[frozen]
+start = "build/orfs/results/asap7/harbinger_enc/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
