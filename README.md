@@ -111,8 +111,8 @@ run 024's.
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
-| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check now pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28 are entered. Open: setup (-5.4 ps), whose ECO round was stopped by the out-of-memory killer; the drop on VDD (2.47%) at two clock buffers beside map SRAM 0; the timed rebuild from a clean checkout; an ECO round of under 30 minutes in the flow (R24), whose method routes 80 changed nets in 23 minutes at 5.9 GB in run 023 but is not yet called by the ECO stage. CI passed 11 of 11 steps on a clean clone of `ce691c1` in 62 minutes beside other jobs, with the placed-design checks side by side (R27) |
-| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); `make views` with its checks, tried on run 017. Open: the ECO stage on the routed database, the revision's sign-off configuration (`[files]`, `[frozen]`), the views of both signed-off revisions, the release run |
+| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28, R37 and R38 are entered; the ECO stage routes only the changed nets (R24, run 023); run 026 rebuilt the base revision from a clean checkout through global route (synthesis 8 min, placement 25 min at 12 threads, clock tree 20 min and global route 34 min at 7 threads), with the clock stage's largest buffers moved out of macro row ends (R37). Open: setup (-5.4 ps in run 024), for the ECO round inside the flow; the drop on VDD (2.47% in run 024), where the move covers run 024's worst point but not the packer's clock leaves, and denser M5 straps are the measured next step (run 026); run 026's detailed route, ECO, final stage and sign-off; the whole timed `make signoff` |
+| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO stage (`make zt-eco`, `make zt-final`) and the revision's sign-off configuration with `[files]`, `[frozen]` and its cell goals, tried on the placed, clock-tree and global-route databases (107 cells added, 0 moved, all 19,836 registers proved by sign-off's equiv on the edited clock-tree database, run 025); `make views` with its checks, tried on run 017. Open: the ECO on the routed base database and its sign-off, the views of both signed-off revisions, the release run |
 
 ## Tools
 
@@ -136,6 +136,7 @@ signed off.
 | `make signoff` | every stage from the committed files, then the whole sign-off with the project's own checks beside it (`make own-checks`: scan shift on the final netlist, four-state, floorplan at both stages, cell mix); `SIGNOFF_ARGS=--record` records the figures |
 | `make views REVISION=base` | the hand-off views of a routed revision under `build/views/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode, pin order) and their checks; `make views-check-bad` shows each check failing on a broken copy |
 | `make zt-rtl`, `make zt-bench` | revision 1 (zero-tree signaling): the frozen tree with the patches of `eco/` under `build/zt/`, and the sign-off's function checks on it |
+| `make zt-synth`, `make zt-eco`, `make zt-final`, `make zt-slack` | revision 1's synthesis, its ECO on the base revision's routed database, its final database and GDS, and the slack of its changed registers; `make zt-check-bad` shows the edit's checks failing on a broken correction |
 | `make report-place`, `make report-cts`, `make report-clock` | timing, congestion, clock latencies and a picture at each stage |
 | `bash checks/fourstate.sh` | four-state reset check in Icarus |
 | `CHECK_ODB=... openroad -exit checks/cell_mix.tcl` | cell flavors and the SLVT share of a database |
