@@ -275,7 +275,9 @@ eight more, R29 to R36.
        resident size fell to 4 to 5 GB between passes, where it had stayed
        at 36 GB, but the peak within the first two passes was 40.1 GB, as
        before. The peak is data held by one pass, not allocator waste.
-     - Run 021 (detailed route log, ``DRT-0267`` lines).
+     - Run 021 (detailed route log, ``DRT-0267`` lines). Run 026, with the
+       C library's allocator and nothing beside it, peaked at 45.1 GB in its
+       second pass and routed in 1 h 45 min.
    * - R24
      - An ECO round on the routed database cost about two hours, because a
        marker left anywhere makes the router redo the whole die.

@@ -37,10 +37,26 @@ Times are wall clock from the stage logs, with the thread count of the run.
    * - Global route and its repair
      - 7
      - 33 min 5 s (without the move), 33 min 56 s (with it)
+   * - Detailed route and fill
+     - 12
+     - 1 h 45 min 55 s
 
-``make place`` took 2,325 s in all. Detailed routing started at 14:10 on
-the database with the move, at 12 threads, and had not ended when this
-record was written.
+``make place`` took 2,325 s in all.
+
+Detailed route
+--------------
+
+Rule D's database (below) was routed at 12 threads with nothing large
+beside it, and ended with no marker after 1 h 45 min (run 021: 2 h 32 min
+beside other jobs, with another allocator)::
+
+   Number of violations = 40525, 5200, 3706, 103, 1, 1, 0
+   cpu time = 18:19:25, elapsed time = 01:42:04, memory = 38075.27 (MB), peak = 44064.56 (MB)
+   Total wire length = 707139 um, Total number of vias = 1416829
+
+The first two passes took 32 and 36 minutes. The stage's peak was 45.1 GB
+of the machine's 48 GiB (run 021: 40.1 GB), in the second pass, so nothing
+of more than a few GB can run beside it (review R23). Filling took 32 s.
 
 The worst drop of run 024
 -------------------------
@@ -166,7 +182,8 @@ worst, 8.99 mV mean):
 Not done
 --------
 
-* The detailed route, the ECO, the final stage and the sign-off of rule D.
+* The ECO, the final stage and the sign-off of rule D. The ECO stage had
+  started when this record was written.
 * The denser M5 straps in the flow. They change the floorplan stage, so every
   later stage is run again, and their cost in routing was not measured.
 * The flow's drop analysis was run on global-route databases only, with

@@ -100,9 +100,10 @@ ends at macros, the cause of run 024's worst VDD point. Global route then ends
 at +0.8 ps, and the flow's own drop analysis at that point falls from 20.8 to
 12.3 mV. The same analysis puts a column of the packer's clock leaves at the
 core's east edge next (19.7 mV), which the move does not cover, so the drop
-may stay over 2% (review R37). Run 026's detailed route had not ended at the
-commit of this README, so the layout and sign-off figures below are still
-run 024's.
+may stay over 2% (review R37). Run 026's detailed route ended with no marker
+in 1 h 45 min at 12 threads (45.1 GB at its peak). Its ECO stage had started
+at the commit of this README, so the layout and sign-off figures below are
+still run 024's.
 
 ## Work items
 
@@ -111,7 +112,7 @@ run 024's.
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
-| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28, R37 and R38 are entered; the ECO stage routes only the changed nets (R24, run 023); run 026 rebuilt the base revision from a clean checkout through global route (synthesis 8 min, placement 25 min at 12 threads, clock tree 20 min and global route 34 min at 7 threads), with the clock stage's largest buffers moved out of macro row ends (R37). Open: setup (-5.4 ps in run 024), for the ECO round inside the flow; the drop on VDD (2.47% in run 024), where the move covers run 024's worst point but not the packer's clock leaves, and denser M5 straps are the measured next step (run 026); run 026's detailed route, ECO, final stage and sign-off; the whole timed `make signoff` |
+| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the outline is fixed at 51,703 um2 (R21); slew, hold and the RTL check pass on the routed database (run 024); DRC, LVS, routing and the own checks pass; review findings R21 to R28, R37 and R38 are entered; the ECO stage routes only the changed nets (R24, run 023); run 026 rebuilt the base revision from a clean checkout through global route (synthesis 8 min, placement 25 min at 12 threads, clock tree 20 min and global route 34 min at 7 threads), with the clock stage's largest buffers moved out of macro row ends (R37). Open: setup (-5.4 ps in run 024), for the ECO round inside the flow; the drop on VDD (2.47% in run 024), where the move covers run 024's worst point but not the packer's clock leaves, and denser M5 straps are the measured next step (run 026); run 026's ECO, final stage and sign-off (its detailed route ended with no marker in 1 h 45 min, 45.1 GB at its peak); the whole timed `make signoff` |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO stage (`make zt-eco`, `make zt-final`) and the revision's sign-off configuration with `[files]`, `[frozen]` and its cell goals, tried on the placed, clock-tree and global-route databases (107 cells added, 0 moved, all 19,836 registers proved by sign-off's equiv on the edited clock-tree database, run 025); `make views` with its checks, tried on run 017. Open: the ECO on the routed base database and its sign-off, the views of both signed-off revisions, the release run |
 
 ## Tools
