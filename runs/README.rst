@@ -291,12 +291,12 @@ cells where so marked.
      - n/a
      - n/a
    * - 026 D 239 clock buffers moved out of macro row ends before repair
-     - global route; detailed route started
+     - detailed route and fill (ECO started); slack at global route
      - +0.8
      - 0.0
      - +20.0 (flow, fast)
      - 0
-     - n/a
+     - 0 router markers
      - n/a
      - 141,547
 
