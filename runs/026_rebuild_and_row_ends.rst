@@ -58,6 +58,16 @@ The first two passes took 32 and 36 minutes. The stage's peak was 45.1 GB
 of the machine's 48 GiB (run 021: 40.1 GB), in the second pass, so nothing
 of more than a few GB can run beside it (review R23). Filling took 32 s.
 
+The ECO stage's extraction of the routed database reads, before its repair::
+
+   eco before, slow: setup -18.2 ps, tns -53.0 ps, hold 30.4 ps, tns 0.0 ps, 7 slew and 0 capacitance violators
+   eco before, fast: setup 265.2 ps, tns 0.0 ps, hold 10.3 ps, tns 0.0 ps, 0 slew and 0 capacitance violators
+   eco: 1 cells added (1 slew buffers, 0 delay cells), 17 resized, 1 removed, 46 nets rerouted
+
+Setup lost 19 ps from global route to extraction (run 021: 5.6 ps). The
+repair's route of the 46 changed nets, the first run of run 023's method
+inside the flow, was still running when this record was written.
+
 The worst drop of run 024
 -------------------------
 
