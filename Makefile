@@ -156,8 +156,10 @@ own-checks: $(FINAL)
 
 # the own checks run beside the whole sign-off, and both must pass; SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv
+# SUBMAKE keeps this line out of make -n: a literal reference to MAKE would run it
+SUBMAKE := $(MAKE)
 signoff: final
-	$(MAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
+	$(SUBMAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/harbinger_enc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
 	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
