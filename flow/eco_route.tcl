@@ -113,12 +113,16 @@ for {set route_round 1} {1} {incr route_round} {
   close $channel
   set dbu [$route_block getDbUnitsPerMicron]
   set moved {}
+  set marked {}
   foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
       {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
     lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
     foreach source $sources {
       set net [$route_block findNet [string range $source 4 end]]
       if {![string match net:* $source] || $net eq "NULL" || [$net isSpecial]} continue
+      if {[lsearch -exact $route_nets [$net getName]] >= 0} {
+        dict set marked [$net getName] 1
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set box [$inst getBBox]
@@ -130,7 +134,14 @@ for {set route_round 1} {1} {incr route_round} {
       }
     }
   }
-  if {![dict size $moved]} break
+  # A marker with no changed cell beside it (run 027: a new wire against a supply via stack) sends
+  # its routed nets alone to the next round, their wires destroyed and the rest frozen.
+  if {![dict size $moved]} {
+    if {![dict size $marked]} break
+    set route_nets [dict keys $marked]
+    puts "eco route: [llength $route_nets] nets of the markers to the next round ([lrange $route_nets 0 9])"
+    continue
+  }
 
   # Each such cell leaves its place under a blockage 1 um wider on either side, while every
   # other cell is locked, and its nets go to the next round.
@@ -156,7 +167,7 @@ for {set route_round 1} {1} {incr route_round} {
     odb::dbBlockage_destroy $blockage
   }
   check_placement
-  set route_nets {}
+  set route_nets [dict keys $marked]
   dict for {name inst} $moved {
     puts "eco route: $name moved to [$inst getLocation] from a blocked pin"
     foreach iterm [$inst getITerms] {
