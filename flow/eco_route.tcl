@@ -100,17 +100,6 @@ proc eco_route_round {names} {
   return $markers
 }
 
-# a cell of the clock tree or a register stays, since the tree is frozen
-proc eco_route_on_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set route_nets $eco_nets
 for {set route_round 1} {1} {incr route_round} {
   set markers [eco_route_round $route_nets]
@@ -118,9 +107,10 @@ for {set route_round 1} {1} {incr route_round} {
     [expr {[clock seconds] - $route_start}] s"
   if {$markers == 0 || $route_round >= $::env(ECO_ROUTE_ROUNDS)} break
 
-  # Cells within 1 um of a marker on one of its nets move: the changed ones if any, else the
-  # others. Rerouting the marker's net alone, everything else frozen, gave the same marker again
-  # (run 027: a rerouted net against a VSS via stack on M3, beside an unchanged cell's pin).
+  # Changed cells within 1 um of a marker on one of its nets move. A marker with no changed cell
+  # beside it sends its nets and the nets of every cell within 2 um to the next round, and no
+  # cell moves: rerouting the marker's net alone gave the same marker again, and moving the
+  # unchanged cells beside it under frozen wires gave 20 markers for one (run 027).
   set channel [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set report [read $channel]
   close $channel
@@ -131,30 +121,42 @@ for {set route_round 1} {1} {incr route_round} {
       {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
     lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set changed {}
-    set unchanged {}
     foreach source $sources {
       set net [$route_block findNet [string range $source 4 end]]
       if {![string match net:* $source] || $net eq "NULL" || [$net isSpecial]} continue
-      if {[lsearch -exact $route_nets [$net getName]] >= 0} {
-        dict set marked [$net getName] 1
-      }
+      dict set marked [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set box [$inst getBBox]
-        if {[$box xMin] <= $x2 + $dbu && [$box xMax] >= $x1 - $dbu
-            && [$box yMin] <= $y2 + $dbu && [$box yMax] >= $y1 - $dbu
-            && [$inst getPlacementStatus] eq "PLACED"} {
-          if {[lsearch -exact $eco_cells [$inst getName]] >= 0} {
-            dict set changed [$inst getName] $inst
-          } elseif {![eco_route_on_clock $inst]} {
-            dict set unchanged [$inst getName] $inst
+        if {[lsearch -exact $eco_cells [$inst getName]] >= 0
+            && [$box xMin] <= $x2 + $dbu && [$box xMax] >= $x1 - $dbu
+            && [$box yMin] <= $y2 + $dbu && [$box yMax] >= $y1 - $dbu} {
+          dict set changed [$inst getName] $inst
+        }
+      }
+    }
+    set moved [dict merge $moved $changed]
+    if {![dict size $changed]} {
+      foreach inst [$route_block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] <= $x2 + 2 * $dbu && [$box xMax] >= $x1 - 2 * $dbu
+            && [$box yMin] <= $y2 + 2 * $dbu && [$box yMax] >= $y1 - 2 * $dbu} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+              dict set marked [$net getName] 1
+            }
           }
         }
       }
     }
-    set moved [dict merge $moved [expr {[dict size $changed] ? $changed : $unchanged}]]
   }
-  if {![dict size $moved]} break
+  if {![dict size $moved]} {
+    if {![dict size $marked]} break
+    set route_nets [dict keys $marked]
+    puts "eco route: [llength $route_nets] nets at the markers to the next round, no cell moved"
+    continue
+  }
 
   # Each such cell leaves its place under a blockage 1 um wider on either side, while every
   # other cell is locked, and its nets go to the next round.
