@@ -20,7 +20,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff FORCE
+.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff signoff-base zt-own-checks FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -154,11 +154,36 @@ own-checks: $(FINAL)
 	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
 
-# the own checks run beside the whole sign-off, and both must pass; SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv
-# SUBMAKE keeps this line out of make -n: a literal reference to MAKE would run it
+# revision 1's own checks on its final database: the scan shift through every chain (the ECO
+# adds no flip-flop, so the base revision's chain order holds), the four-state reset check on its
+# RTL, and its cell mix
+ZT_FINAL ?= zt-final
+zt-own-checks: $(ZT_FINAL)
+	checks/scan_shift.sh $(ZT_ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
+	FOURSTATE_OUT=$(ZT)/fourstate bash checks/fourstate.sh $(addprefix $(ZT)/rtl/,binarizer.v binarizer_unary.v harbinger_enc.v)
+	CHECK_ODB=$(ZT_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
+
+# Both revisions' whole sign-off runs and their own checks go side by side, and all must pass;
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv. SUBMAKE keeps these lines
+# out of make -n, where a literal reference to MAKE would run them.
 SUBMAKE := $(MAKE)
-signoff: final
+SIGNOFF_JOBS_ZT = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+SIGNOFF_JOBS_BASE = $(shell echo $$(( $(NUM_CORES) - $(SIGNOFF_JOBS_ZT) > 0 ? $(NUM_CORES) - $(SIGNOFF_JOBS_ZT) : 1 )))
+signoff: final zt-final zt-cases
+	$(SUBMAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
+	$(SUBMAKE) --no-print-directory zt-own-checks ZT_FINAL= > $(ZT)/own_checks.log 2>&1 & zt_own=$$!; \
+	signoff run signoff/harbinger_enc_zt.toml -j $(SIGNOFF_JOBS_ZT) $(SIGNOFF_ARGS) > $(ZT)/signoff.log 2>&1 & zt=$$!; \
+	signoff run signoff/harbinger_enc.toml -j $(SIGNOFF_JOBS_BASE) $(SIGNOFF_ARGS); verdict=$$?; \
+	if wait $$zt; then echo "revision 1: $$(tail -1 $(ZT)/signoff.log)"; \
+	else echo "revision 1: $$(tail -1 $(ZT)/signoff.log) ($(ZT)/signoff.log)"; verdict=1; fi; \
+	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
+	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
+	if wait $$zt_own; then echo "revision 1's own checks passed ($(ZT)/own_checks.log)"; \
+	else echo "revision 1's own checks FAILED ($(ZT)/own_checks.log)"; verdict=1; fi; \
+	exit $$verdict
+
+# the base revision alone
+signoff-base: final
 	$(SUBMAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/harbinger_enc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \

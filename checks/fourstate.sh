@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 
 files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
