@@ -292,8 +292,12 @@ eight more, R29 to R36.
        untouched wire kept (run 023). The whole ECO stage on run 017's
        database, with the stage's own repair, routed 55 nets to 0 markers in
        two rounds (31 minutes of routing at 3 threads, 6.2 GB). The ECO
-       stage calls it since this finding's fix landed.
-     - Run 023; the rebuild's ECO stage gives its time inside the flow.
+       stage calls it since this finding's fix landed. Inside the flow, on
+       run 026's database (46 nets, 12 threads), round 1 took 15 minutes and
+       the round for its one leftover marker about 7 (finding R39); the
+       whole stage, with its extractions and reports, 32 minutes at a peak
+       of 7.6 GB.
+     - Runs 023 and 027.
    * - R25
      - The three map SRAMs stand in one row with their pins east, 4 um apart,
        so two pin edges face the back of the next macro across a narrow
@@ -453,8 +457,12 @@ eight more, R29 to R36.
        gained 1 mV, since they stand in a column. M5 straps at 2.7 um in
        place of 5.4 um took the flow's worst point from 22.2 to 16.0 mV on
        the same database, about 1.9% at sign-off's ratio, at a routing cost
-       not yet measured.
-     - Run 026; open until sign-off's drop analysis reads under 2%.
+       not yet measured. Sign-off's own analysis on run 026's routed
+       database reads 1.80% on VDD, its worst point at map SRAM 0 itself,
+       and 1.68% on VSS; the packer's leaves are not its worst points, so
+       the denser straps were not taken (their first global-route pass cost
+       3.8% of the M3 and 6.9% of the M5 resources, with no overflow).
+     - Runs 026 and 027.
    * - R38
      - Two clock-stage runs were stopped during global route's repair, on
        intermediate rows of its progress table read as its result. One had
@@ -464,3 +472,15 @@ eight more, R29 to R36.
      - Run 026 gives the figures from the logs, and a repair is judged on
        its ``final`` row.
      - Run 026.
+   * - R39
+     - The ECO stage's route moved a changed cell away from a marker for a
+       further round, and had no rule for a marker with no changed cell
+       beside it: on run 026's database one marker between a rerouted fanout
+       net and a VSS via stack on M3 stopped the stage.
+     - serious
+     - Such a marker sends its net and the nets of every cell within 2 um
+       of it to the next round, with no cell moved: 299 nets went from 510
+       markers to 0 in seven iterations. Routing the net alone gave the
+       same marker twice, and moving the unchanged cells beside it under
+       frozen wires turned it into 14 shorts.
+     - Run 027; the revision 1 ECO routes through the same rounds.
