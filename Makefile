@@ -163,23 +163,24 @@ zt-own-checks: $(ZT_FINAL)
 	FOURSTATE_OUT=$(ZT)/fourstate bash checks/fourstate.sh $(addprefix $(ZT)/rtl/,binarizer.v binarizer_unary.v harbinger_enc.v)
 	CHECK_ODB=$(ZT_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
 
-# Both revisions' whole sign-off runs and their own checks go side by side, and all must pass;
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv. SUBMAKE keeps these lines
-# out of make -n, where a literal reference to MAKE would run them.
+# Both revisions are signed off, and every check must pass. Revision 1's ECO, final stage and own
+# checks run beside the base revision's sign-off; the two sign-off runs go one after the other,
+# since each holds about 17 GB and their tools up to 10 GB more (run 027: side by side, with the
+# views beside them, the kernel stopped one). SIGNOFF_ARGS=--record writes both runs' figures to
+# runs/signoff.csv. SUBMAKE keeps these lines out of make -n, where a literal reference to MAKE
+# would run them.
 SUBMAKE := $(MAKE)
-SIGNOFF_JOBS_ZT = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
-SIGNOFF_JOBS_BASE = $(shell echo $$(( $(NUM_CORES) - $(SIGNOFF_JOBS_ZT) > 0 ? $(NUM_CORES) - $(SIGNOFF_JOBS_ZT) : 1 )))
-signoff: final zt-final zt-cases
+signoff: final zt-cases
+	mkdir -p $(ZT)
 	$(SUBMAKE) --no-print-directory own-checks FINAL= > $(WORK)/own_checks.log 2>&1 & own=$$!; \
-	$(SUBMAKE) --no-print-directory zt-own-checks ZT_FINAL= > $(ZT)/own_checks.log 2>&1 & zt_own=$$!; \
-	signoff run signoff/harbinger_enc_zt.toml -j $(SIGNOFF_JOBS_ZT) $(SIGNOFF_ARGS) > $(ZT)/signoff.log 2>&1 & zt=$$!; \
-	signoff run signoff/harbinger_enc.toml -j $(SIGNOFF_JOBS_BASE) $(SIGNOFF_ARGS); verdict=$$?; \
-	if wait $$zt; then echo "revision 1: $$(tail -1 $(ZT)/signoff.log)"; \
-	else echo "revision 1: $$(tail -1 $(ZT)/signoff.log) ($(ZT)/signoff.log)"; verdict=1; fi; \
+	{ $(SUBMAKE) --no-print-directory zt-final && \
+	  $(SUBMAKE) --no-print-directory zt-own-checks ZT_FINAL=; } > $(ZT)/own_checks.log 2>&1 & zt_own=$$!; \
+	signoff run signoff/harbinger_enc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); verdict=$$?; \
+	if wait $$zt_own; then echo "revision 1's final stage and own checks passed ($(ZT)/own_checks.log)"; \
+	  signoff run signoff/harbinger_enc_zt.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || verdict=1; \
+	else echo "revision 1's final stage or own checks FAILED ($(ZT)/own_checks.log)"; verdict=1; fi; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
 	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
-	if wait $$zt_own; then echo "revision 1's own checks passed ($(ZT)/own_checks.log)"; \
-	else echo "revision 1's own checks FAILED ($(ZT)/own_checks.log)"; verdict=1; fi; \
 	exit $$verdict
 
 # the base revision alone
