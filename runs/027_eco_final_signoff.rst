@@ -122,3 +122,95 @@ route's first pass read, against run 026 D::
 The run was stopped in global route's repair once sign-off's analysis above
 passed, and the change was not committed. Its cost in detailed routing was
 not measured.
+
+The final stage and the whole sign-off
+--------------------------------------
+
+The final stage took 13 minutes. The whole sign-off ran with ``-j 12`` and
+the own checks beside it, and ended::
+
+   SIGNOFF PASS harbinger_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks passed (build/orfs/own_checks.log)
+
+It took 3,337 s (56 minutes; routing, drop, DRC and the RTL check last). Its
+main process held about 17 GB, and one routing tile's OpenROAD 9.8 GB. The
+figures went to ``runs/signoff.csv``. Sign-off's own lines for the classes
+that were open after run 024::
+
+   pass setup/func/SS : 0.002912 ns (at least 0), u_lane[3].u_coder_lane.range[6]$_SDFFE_PP1P_/QN to u_lane[3].u_coder_lane.range[3]$_SDFFE_PP1P_/D
+   pass hold/func/FF : 0.010335 ns (at least 0), u_lift_l25_y.odd_samples[41]$_DFFE_PP_/QN to u_lift_l25_y.levels[0].window.extra_data[9]$_DFFE_PP_/SI
+   pass slew/func/SS : 0 pins over; worst place11684/A 0.3193 ns (at most 0.32)
+   pass drop/VDD : 1.7977 % (at most 2), 12.6 mV at u_tree_coder.u_map.component[0].u_component.u_map.u_macro (40.116, 23.328)
+   pass drop/VSS : 1.6787 % (at most 2), 11.8 mV at u_tree_coder.u_map.component[0].u_component.u_map.u_macro (40.116, 22.944)
+   pass total : 100.2 mW on the run test=workload, mode func, corner TT
+   pass deck : ran 258 rules
+   note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   note: 53057 markers lie in 17 rules that stock blocks break too, and are not judged
+   pass registers : 20037 of 20100 registers' next states proved equal to the RTL
+   note: not a full proof: 63 of 61077 compare points rest on 20000 random cycles
+
+The worst setup path is again one coder lane's range update, now +2.9 ps
+after the ECO's 17 resized cells. The shift mode's worst setup path is the
+core-to-ring crossing into ``u_ring_node.packet[1]`` at +39.9 ps under its
+1 ns bound (review R28). The slowest slew is 0.3193 ns, 0.7 ps under the
+limit, at a placement buffer's input.
+
+The own checks on the same database: the scan shift through all 17 chains
+of the final netlist, the four-state reset check, the floorplan check at
+the floorplan and after placement, and an SLVT share of 5.1%.
+
+The picture ``runs/027_final.png`` is the final database, drawn by
+``make report-route ROUTE_STAGE=6_final``.
+
+Stage times
+-----------
+
+Runs 026 and 027 timed each stage of the base revision once, on commits that
+changed only the stages after it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+     - Run
+   * - Synthesis
+     - 1
+     - 8 min
+     - 026
+   * - Floorplan
+     - 12
+     - 3 min
+     - 026
+   * - Placement
+     - 12
+     - 25 min
+     - 026
+   * - Clock tree
+     - 7
+     - 20 min
+     - 026
+   * - Global route
+     - 7
+     - 34 min
+     - 026
+   * - Detailed route and fill
+     - 12
+     - 1 h 46 min
+     - 026
+   * - ECO
+     - 12
+     - 32 min
+     - 027, fourth attempt
+   * - Final
+     - 12
+     - 13 min
+     - 027
+   * - Sign-off, own checks beside it
+     - 12 jobs
+     - 56 min
+     - 027
+
+They add up to 4 h 57 min. No single ``make signoff`` from a clean checkout
+has run through all of them, so review R22 stays open.

@@ -299,6 +299,15 @@ cells where so marked.
      - 0 router markers
      - n/a
      - 141,547
+   * - 027 run 026 D through the ECO stage, the final stage and the whole sign-off
+     - sign-off, ``SIGNOFF PASS``
+     - +2.9 (SS, sign-off)
+     - 0.0
+     - +10.3 (FF, sign-off)
+     - 0
+     - pass, 0 router markers
+     - 19,351
+     - 141,547
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
