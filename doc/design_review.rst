@@ -264,9 +264,14 @@ eight more, R29 to R36.
        other jobs (2 h 40 min at 8 threads in run 017).
      - Run 026 rebuilt the base revision from a clean checkout on a new
        machine: synthesis 8 min, floorplan 3 min, placement 25 min at 12
-       threads, clock tree 20 min and global route 34 min at 7 threads.
-       Open: the stages from detailed routing on, and the whole timed
-       ``make signoff``.
+       threads, clock tree 20 min and global route 34 min at 7 threads;
+       detailed route and fill 1 h 46 min at 12 threads. Run 027 took that
+       database through the ECO (32 min), the final stage (13 min) and the
+       sign-off (56 min, ``SIGNOFF PASS``): 4 h 57 min in all, each stage
+       timed once. ``make signoff`` runs revision 1's ECO and final stage
+       beside the base's sign-off, and its sign-off after it (about 1 h
+       more). Open: one uninterrupted ``make signoff`` from a clean
+       checkout, timed.
    * - R23
      - Detailed routing peaked at 41 to 43 GB of the machine's 48 GiB, so
        nothing large could run beside it.
