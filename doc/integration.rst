@@ -36,8 +36,8 @@ keeps running.
 
 The block's port budgets count from the mean arrival of each clock at its
 registers, not from its clock port. The latency from the clock port to the
-registers was, on run 017's final database, without a driving cell at the
-port:
+registers was, on run 027's final database of the base revision, without a
+driving cell at the port:
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +47,17 @@ port:
      - SS mean (range)
      - FF mean (range)
    * - ``core_clk``
-     - 19,469
-     - 340.2 ps (314.4 to 380.8)
-     - 227.0 ps (206.3 to 266.8)
+     - 19,759
+     - 337.9 ps (300.7 to 375.5)
+     - 227.5 ps (198.6 to 265.2)
    * - ``ring_clk``
-     - 76
-     - 67.1 ps (64.4 to 70.1)
-     - 46.8 ps (43.7 to 49.7)
+     - 74
+     - 64.9 ps (63.4 to 66.4)
+     - 44.7 ps (43.1 to 46.3)
 
-The sign-off of the same database (run 020), with the specified BUFx2 driver
-at the clock ports, reads 364.8 ps and 236.9 ps for ``core_clk``. The Liberty
+The sign-off of the same database (run 027), with the specified BUFx2 driver
+at the clock ports, reads a mean of 367.3 ps and 239.1 ps for ``core_clk``
+at its port registers. The Liberty
 views carry the range of the latency as the minimum and maximum clock tree
 path of each clock port, and the SoC's clock tree must balance the block's
 clock ports against its own registers with it.
@@ -79,9 +80,11 @@ The SoC must give the block:
   hold check, since the crossings are inside the block. The Liberty views
   hold no path between the two clocks.
 
-On run 020, hold into the synchronizer of ``core_rst_n`` misses by 2.1 ps at
-FF with a minimum input delay of zero, so on that database the SoC's minimum
-delay to ``core_rst_n`` must be at least 2.1 ps.
+With the specified BUFx2 driver, sign-off meets hold at every input at FF
+(run 027). Without a driving cell, as in the views, hold from ``pix_eof``
+into ``u_pix_if.frame_ending`` reads -1.5 ps at FF with a minimum input delay
+of zero, so a SoC that drives the pixel port harder than a BUFx2 must give
+it a minimum delay of at least 1.5 ps.
 
 Register ring
 -------------
@@ -121,7 +124,7 @@ Test
 only an inverted output, and each scan input takes the previous flip-flop's
 inverted output, so data inverts at every flip-flop and a chain of odd length
 returns its data inverted. The chain order (chain, position, instance) is
-delivered with the netlist. The chains of run 017 are:
+delivered with the netlist. The chains of run 027 are:
 
 .. list-table::
    :header-rows: 1
@@ -130,21 +133,21 @@ delivered with the netlist. The chains of run 017 are:
      - Ports
      - Flip-flops
      - Data at the output
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 1,218
+   * - 0, 1, 3
+     - ``scan_in[N]``, ``scan_out[N]``
+     - 1,236 each
      - as shifted in
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,213
+     - 1,231
      - inverted
-   * - 1, 3 to 15
+   * - 4 to 15
      - ``scan_in[N]``, ``scan_out[N]``
-     - 1,217 each
+     - 1,235 each
      - inverted
    * - ring
      - ``ring_scan_in``, ``ring_scan_out``
-     - 76
+     - 74
      - as shifted in
 
 Revision 1 adds no flip-flop, so both revisions have the same chains.
@@ -153,22 +156,22 @@ Power and IR drop
 -----------------
 
 On the testbench's workload run at 1.0 GHz and TT, the block takes 100.2 mW
-(run 024): 59.7 mW internal, 12.5 mW switching and 1.6 mW leakage in the
+(runs 024 and 027; the split that follows is run 024's): 59.7 mW internal, 12.5 mW switching and 1.6 mW leakage in the
 cells and the SRAMs' Liberty views, and the 26.5 mW that the specification
 adds for the SRAMs (3.0 mW per 256x128, 2.0 mW per 256x64, 1.5 mW per
 256x32). The clock network takes 20.5 mW of the total and the SRAMs 53.7 mW.
 The activity comes from a gate-level run without cell delays, so glitch power
 is left out.
 
-With that power at TT (0.7 V), the static drop inside the block is 2.47% on
-VDD (17.3 mV) and 1.68% on VSS, with the 13 M9 straps of each rail held at
-an ideal supply (run 024). VDD misses the 2% limit at two clock buffers on
-one rail beside map SRAM 0, and the mean drop is 3.5 mV. This is the block's
-share of the SoC's drop. The SoC's grid and bumps add their own drop up to
-the block's M9 pins. The flow's own analysis in its final report reads 3.87%
-on VDD and 3.51% on VSS for the same database, at SS (0.63 V) with the tool's
-default activity (215 mW) and the SRAMs' Liberty power. It is a quick check
-of the grid, not the judged figure.
+With that power at TT (0.7 V), the static drop inside the block is 1.80% on
+VDD (12.6 mV) and 1.68% on VSS (11.8 mV), both at map SRAM 0, with the 13 M9
+straps of each rail held at an ideal supply (run 027, sign-off's analysis).
+This is the block's share of the SoC's drop. The SoC's grid and bumps add
+their own drop up to the block's M9 pins. Run 024 read 2.47% on VDD at two clock buffers at a row
+end beside that SRAM, which the clock stage now moves out. The flow's own
+analysis reads about 3.3% on VDD at SS (0.63 V) with the tool's default
+activity (about 220 mW) and the SRAMs' Liberty power (run 026, at global
+route). It is a quick check of the grid, not the judged figure.
 
 Hand-off views
 --------------
@@ -179,10 +182,11 @@ checked by one command::
    make views REVISION=base VIEWS_RESULTS=build/orfs/results/asap7/harbinger_enc/base
 
 It writes ``build/views/REVISION``. Each OpenROAD session loads the whole
-database and runs alone with two threads. On run 017's final database the
-command took 21 minutes: 2.5 for the layout session, of which the extraction
-took 111 seconds, 5 for each Liberty corner, 4.5 and 4 for the SDC of func
-and shift, and 13 seconds for the checks.
+database and runs alone with two threads. On run 027's final database of the
+base revision the command took 25 minutes beside the sign-off run: 2.5 for
+the layout session, of which the extraction took 118 seconds, about 7.5 for
+each Liberty corner with its block figures, the SDC of func and shift, and
+the checks.
 
 ``make views-check-bad`` runs each check on broken copies of its view, which
 ``tests/cases/views_bad_inputs.py`` writes: a LEF with one pin left out, one
@@ -255,17 +259,21 @@ with the SDC that wrote it and then with the loads, as the SoC would, and
 compares every port with the block's own flat timing at that corner from the
 same SDC.
 
-On run 017's final database both views pass. Without derates, every input
-equals the block within 0.5 ps, and so does every output in setup without
-loads. A view keeps one clock-to-output table, from the slowest path and the
-first arc of the port's driver, so with the loads an output reads up to
-31.6 ps worse in setup and up to 82.4 ps better in hold than in the block at
-SS, and 15.8 ps and 46.8 ps at FF. The SoC must keep that hold margin on
+On run 027's final databases of both revisions both views pass. Without
+derates, every input equals the block within 0.5 ps, and so does every
+output in setup without loads. A view keeps one clock-to-output table, from
+the slowest path and the first arc of the port's driver, so with the loads
+an output of the base revision reads up to 38.2 ps worse in setup and up to
+72.5 ps better in hold than in the block at SS, and 16.5 ps and 33.9 ps at
+FF. The SoC must keep that hold margin on
 paths from the block's outputs or time them flat. The check propagates the
 clock, as at the SoC once its tree is built. With an ideal clock, OpenSTA
 takes a view's clock tree path off its checks and its clock-to-output times,
 so the figures below hold only after the SoC's clock tree is built. The worst
-port-to-register slacks are:
+port-to-register slacks of the base revision (run 027) are below. Beside
+them, on each corner's ``core_clk`` rows, stands sign-off's worst slack of
+any path of the func mode at that corner, with the specified drivers, loads
+and derates:
 
 .. list-table::
    :header-rows: 1
@@ -276,54 +284,71 @@ port-to-register slacks are:
      - Block, budgets from the mean register clock
      - Block, budgets from the clock port
      - Liberty view
+     - Sign-off, func mode
    * - SS
      - ``core_clk``
      - setup
-     - +69.4 ps
-     - +434.6 ps
-     - +468.4 ps
+     - +89.2 ps
+     - +451.7 ps
+     - +488.6 ps
+     - +2.9 ps, any path
    * - SS
      - ``core_clk``
      - hold
-     - +15.8 ps
-     - -299.6 ps
-     - -278.4 ps
+     - +19.9 ps
+     - -293.4 ps
+     - -272.5 ps
+     - +30.4 ps, any path
    * - SS
      - ``ring_clk``
      - setup
-     - +3104.9 ps
-     - +3177.8 ps
-     - +3279.1 ps
+     - +2916.4 ps
+     - +2986.6 ps
+     - +3096.6 ps
+     - 
    * - SS
      - ``ring_clk``
      - hold
-     - +384.9 ps
-     - +323.6 ps
-     - +363.1 ps
+     - +432.7 ps
+     - +373.1 ps
+     - +414.8 ps
+     - 
    * - FF
      - ``core_clk``
      - setup
-     - +249.9 ps
-     - +494.7 ps
-     - +513.3 ps
+     - +267.3 ps
+     - +512.4 ps
+     - +530.7 ps
+     - +263.3 ps, any path
    * - FF
      - ``core_clk``
      - hold
-     - -3.4 ps
-     - -212.4 ps
-     - -199.4 ps
+     - -1.5 ps
+     - -211.3 ps
+     - -196.5 ps
+     - +10.3 ps, any path
    * - FF
      - ``ring_clk``
      - setup
-     - +4230.9 ps
-     - +4281.6 ps
-     - +4329.1 ps
+     - +4118.6 ps
+     - +4167.0 ps
+     - +4219.6 ps
+     - 
    * - FF
      - ``ring_clk``
      - hold
-     - +32.1 ps
-     - -10.7 ps
-     - +9.3 ps
+     - +53.9 ps
+     - +12.6 ps
+     - +33.6 ps
+     - 
+
+Revision 1's views (run 027) differ from these by under 2.5 ps at every
+row: at SS its ``core_clk`` port-to-register slacks are +90.0 ps in setup and
++20.6 ps in hold from the mean register clock, and its views read +488.6 ps
+and -272.5 ps, as the base's do; at FF they are +267.0 ps and -1.5 ps, and
++530.4 ps and -196.5 ps in the view. Its pin order file is byte for byte the
+base's, and its LEF abstract equals the base's but for the header comments,
+as its frozen table requires.
 
 The view has no registers, so the same SDC counts its budgets from the clock
 port, and the first two columns differ by the latency. The view's checks carry

@@ -106,6 +106,8 @@ $(ZT_ECO_RESULTS)/5_route.odb: $(ZT_ECO_STAMPS)/eco
 	test -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
 	cp $(ZT_ECO_RESULTS)/5_4_zt_eco.odb $@
 	cp $(RESULTS)/$(ZT_BASE_STAGE).sdc $(ZT_ECO_RESULTS)/5_route.sdc
+	# the ECO adds no flip-flop, so the base revision's chain order holds
+	cp $(RESULTS)/scan_chains.tsv $(ZT_ECO_RESULTS)/scan_chains.tsv
 
 $(ZT_ECO_STAMPS)/final: $(ZT_ECO_RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $(ZT_ECO_STAMPS)/eco flow/final.tcl
