@@ -489,3 +489,13 @@ eight more, R29 to R36.
        same marker twice, and moving the unchanged cells beside it under
        frozen wires turned it into 14 shorts.
      - Run 027; the revision 1 ECO routes through the same rounds.
+   * - R40
+     - Revision 1's ECO on the routed base database left one short that its
+       route did not report: a frozen fanout net's M2 jog and VIA23 over the
+       input pin of a new XNOR2x1 (``net14105`` to ``zt_eco_net_29`` at
+       171.08, 19.09 um). Sign-off's routing and LVS checks fail on it.
+     - serious
+     - Not fixed. The ECO must keep new cells clear of frozen signal wires on
+       the pin layers, or route again every net whose wires cross a new
+       cell's pins.
+     - Run 028 (revision 1's sign-off: 27 passed, routing and LVS failed).

@@ -1,0 +1,97 @@
+Revision 1 on run 027's routed database, its views and its sign-off
+==================================================================
+
+Revision 1 (zero-tree signaling) was made as an ECO on the base revision's
+routed database of run 027 (``5_route.odb``), then taken to its final
+database and GDS, its views and its whole sign-off::
+
+   make zt-final ZT_JOBS=4
+   make zt-own-checks ZT_FINAL=
+   make views REVISION=zt VIEWS_RESULTS=build/zt/orfs/results/asap7/harbinger_enc/base
+   signoff run signoff/harbinger_enc_zt.toml -j 11 --record
+
+The ECO ran at commit ``0486761`` beside the base revision's sign-off.
+
+The ECO
+-------
+
+::
+
+   zt_patch: 19833 registers match revision 1 on 16384 random states (209 of revision 1 have no loads and are not in the database), the 25 member-code registers for every record field value
+   zt_patch: Yosys proves the next state of the 29 registers equal to revision 1 over 108 leaves
+   zt_patch: 107 cells added, 45 removed, 25 member-code and 3 revision registers rewired
+   eco route: round 1, 179 nets, 2 router markers, 783 s
+   eco route: zt_eco_66 moved to 172152 19170 from a blocked pin
+   eco route: zt_eco_59 moved to 173826 18630 from a blocked pin
+   eco route: round 2, 10 nets, 0 router markers, 1025 s
+   zt eco: 107 cells added, 45 removed, 0 moved, 179 nets rerouted, 0 router markers, 1293 s, peak 2.3 GB
+
+The ECO stage took 22 minutes at 4 threads and ``make zt-final`` 37 minutes
+in all, beside the base revision's sign-off. The two cells moved in round 2
+are new cells. The own checks passed on its final database: the scan shift
+through all 17 chains, the four-state reset check on its RTL, and an SLVT
+share of 5.1%.
+
+Views
+-----
+
+``make views`` for revision 1 stopped first on a missing chain order: its
+results had no ``scan_chains.tsv``. The ECO adds no flip-flop, so its rule
+now copies the base revision's (commit ``2980e6b``; the file was copied by
+hand for this run). Every view check then passed: 247 LEF pins on labelled
+GDS pin shapes, both Liberty views within 0.5 ps of the block, and the pin
+order. The pin order file is byte for byte the base revision's, and the LEF
+abstract equals the base's but for its header. The base revision's views
+took 25 minutes beside the sign-off, revision 1's 23.
+
+The sign-off
+------------
+
+The first try ran beside the base revision's sign-off and both views builds,
+and the out-of-memory killer stopped its main process at 7.4 GB, nine
+minutes in (the base revision's held 17 GB). ``make signoff`` now runs the
+two sign-off runs one after the other. Run alone, it ended::
+
+   SIGNOFF FAIL harbinger_enc_zt (not signed off): 27 passed; failed: routing, lvs; not applicable: antenna, rebuilt, levels, faults, record
+   fail rules/Short/M2: 1 in .../routing/violations.txt: net14105 and zt_eco_net_29 at 171.153 19.089 um
+   fail shorts: 1 shorts: net14105 to zt_eco_net_29 on V2 at 171.081 19.089 um
+   fail shorts (lvs): 1 shorts: net14105 to zt_eco_net_29
+
+It took 3,886 s. Everything else passed, among them::
+
+   pass cells_added : 107 (at most 150)
+   pass cells_moved : 0 (at most 300)
+   frozen: ports, pins, pin_order, outline, clock_tree: 0 changes each
+   pass setup/func/SS : 0.002912 ns (at least 0), u_lane[3].u_coder_lane.range[6]$_SDFFE_PP1P_/QN to u_lane[3].u_coder_lane.range[3]$_SDFFE_PP1P_/D
+   pass hold/func/FF : 0.010335 ns (at least 0), u_lift_l25_y.odd_samples[41]$_DFFE_PP_/QN to u_lift_l25_y.levels[0].window.extra_data[9]$_DFFE_PP_/SI
+   pass drop/VDD : 1.7977 % (at most 2), 12.6 mV at u_tree_coder.u_map.component[0].u_component.u_map.u_macro (40.116, 23.328)
+   pass total : 100.6 mW on the run test=workload,cases=cases, mode func, corner TT
+   equiv: all 6 items; rtl: all 7 items; drc: 3 of 3; mutants, coverage, bench, gatesim: all items
+
+The short
+---------
+
+``net14105`` is a placement fanout net of the scan enable, routed in the base
+revision and frozen in the ECO's route. At the short it runs down on M3 at
+x = 171.081 um, jogs east on M2 at y = 19.089 um to x = 171.225 um through two
+VIA23, and goes up again. ``zt_eco_net_29`` is a new net; one of its loads is
+pin A of ``zt_eco_62``, a new XNOR2x1 placed at (170.748, 18.900) um, whose
+pin spans x = 170.855 to 171.329 um and y = 19.021 to 19.107 um, under that
+jog. The new net's own wires, read from the database, touch none of
+``net14105``'s wires or pins; the contact is between the frozen net's M2 jog
+and VIA23 and the new cell's pin. The ECO's route, in which ``net14105`` was
+special wiring, reported no marker there.
+
+The likely cause, not yet shown: the ECO places new cells under wires that
+its route then freezes, and the router does not flag a frozen special wire
+over a cell's pin. The base revision's ECO of run 027 moved or resized cells
+only where their nets were rerouted, and its sign-off found no short. The
+fix belongs to the ECO: keep new cells clear of frozen signal wires on the
+pin layers, or send every net whose wires cross a new cell's pins to the
+route. It was not made in this session.
+
+Not done
+--------
+
+* The fix of the short, and revision 1's whole sign-off after it.
+* ``make signoff`` for both revisions as one run, and the release run.
