@@ -54,6 +54,11 @@ proc eco_route_round {names} {
   set wires {}
   while {[gets $channel line] >= 0} {
     switch [lindex $line 0] {
+      crossing {
+        # frozen nets over a pin of a cell on a changed net: the round starts again with them
+        close $channel
+        return [eco_route_round [concat $names [lindex $line 1]]]
+      }
       markers {
         set markers [lindex $line 1]
       }

@@ -115,6 +115,74 @@ foreach inst [$block getInsts] {
 }
 puts "eco route: $removed cells left out, [expr {[clock seconds] - $start}] s"
 
+# The pin shapes of every cell on a changed net, on a grid of 1 um by layer. A frozen wire over
+# one of them is a short that the router does not report, since the frozen net is special
+# (run 028: a fanout net's M2 jog over a new XNOR2x1's M2 pin), so such nets are routed too.
+set pin_grid {}
+proc pin_boxes {inst mterm} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x0 y0
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set x1 [$geometry xMin]
+      set y1 [$geometry yMin]
+      set x2 [$geometry xMax]
+      set y2 [$geometry yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        error "eco route: [$inst getName] has orientation $orient"
+      }
+      lappend boxes [list [$layer getName] [expr {$x0 + $x1}] [expr {$y0 + $y1}] \
+                       [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+    }
+  }
+  return $boxes
+}
+foreach name $eco_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      set owner [expr {$net eq "NULL" ? "" : [$net getName]}]
+      foreach box [pin_boxes $inst [$other getMTerm]] {
+        lassign $box layer x1 y1 x2 y2
+        for {set gx [expr {$x1 / $dbu}]} {$gx <= $x2 / $dbu} {incr gx} {
+          for {set gy [expr {$y1 / $dbu}]} {$gy <= $y2 / $dbu} {incr gy} {
+            dict lappend pin_grid $layer,$gx,$gy [list $owner $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+}
+set crossing {}
+proc crosses_pin {net layer x1 y1 x2 y2} {
+  global pin_grid dbu
+  for {set gx [expr {$x1 / $dbu}]} {$gx <= $x2 / $dbu} {incr gx} {
+    for {set gy [expr {$y1 / $dbu}]} {$gy <= $y2 / $dbu} {incr gy} {
+      if {![dict exists $pin_grid $layer,$gx,$gy]} continue
+      foreach pin [dict get $pin_grid $layer,$gx,$gy] {
+        lassign $pin owner u1 v1 u2 v2
+        if {$owner ne $net && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Every other signal net becomes special, with its shapes in the region as special wires, so
 # that the router neither routes nor moves it and skips its pins in pin access. The boxes are
 # truncated at their ends (shape type STRIPE), as the router reads them exactly so.
@@ -128,6 +196,19 @@ foreach net [$block getNets] {
     foreach shape [eco_wire_shapes $wire] {
       lassign $shape layer x1 y1 x2 y2 via
       if {[count $keep_table $x1 $y1 $x2 $y2] == 0} continue
+      if {$via ne ""} {
+        lassign $via via_master via_x via_y
+        foreach box [$via_master getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {[$box_layer getType] eq "ROUTING" && [crosses_pin [$net getName] [$box_layer getName] \
+              [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]} {
+            dict set crossing [$net getName] 1
+          }
+        }
+      } elseif {[crosses_pin [$net getName] [$layer getName] $x1 $y1 $x2 $y2]} {
+        dict set crossing [$net getName] 1
+      }
       if {$swire eq "NULL"} {
         set swire [odb::dbSWire_create $net FIXED]
       }
@@ -149,6 +230,16 @@ foreach net [$block getNets] {
   incr frozen
 }
 puts "eco route: $frozen nets frozen, $boxes of their shapes kept, [expr {[clock seconds] - $start}] s"
+
+# nets whose frozen wires cross a pin go back to the main session, which routes them too
+if {[dict size $crossing]} {
+  set out [open $directory/eco_route_wires.txt w]
+  puts $out [list crossing [dict keys $crossing]]
+  close $out
+  puts "eco route: [dict size $crossing] frozen nets cross a pin of a cell on a changed net\
+    ([lrange [dict keys $crossing] 0 9])"
+  exit
+}
 
 # the supply grid in the region
 set removed 0
