@@ -495,7 +495,10 @@ eight more, R29 to R36.
        input pin of a new XNOR2x1 (``net14105`` to ``zt_eco_net_29`` at
        171.08, 19.09 um). Sign-off's routing and LVS checks fail on it.
      - serious
-     - Not fixed. The ECO must keep new cells clear of frozen signal wires on
-       the pin layers, or route again every net whose wires cross a new
-       cell's pins.
-     - Run 028 (revision 1's sign-off: 27 passed, routing and LVS failed).
+     - The pin is an M2 bar under the jog, and in the route session the
+       frozen net is special wiring, which the router does not check against
+       pins. The route session now tests every frozen wire and via in its
+       region against the pin shapes of the cells on changed nets, and a net
+       that crosses one is routed too. On revision 1's ECO it names
+       ``net14105`` alone.
+     - Run 028; revision 1's sign-off after the fix has not run.

@@ -82,16 +82,32 @@ jog. The new net's own wires, read from the database, touch none of
 and VIA23 and the new cell's pin. The ECO's route, in which ``net14105`` was
 special wiring, reported no marker there.
 
-The likely cause, not yet shown: the ECO places new cells under wires that
-its route then freezes, and the router does not flag a frozen special wire
-over a cell's pin. The base revision's ECO of run 027 moved or resized cells
-only where their nets were rerouted, and its sign-off found no short. The
-fix belongs to the ECO: keep new cells clear of frozen signal wires on the
-pin layers, or send every net whose wires cross a new cell's pins to the
-route. It was not made in this session.
+The new cell's pin A has an M2 bar (0.121 to 0.581 um by 0.180 to 0.198 um
+in the kit's XNOR2x1 view), which at the cell's place lies at y = 19.080 to
+19.098 um, right on the frozen jog. In the ECO's route session every net
+but the changed ones is special wiring, and the router reported no marker
+between that special wire and the pin. The base revision's ECO of run 027
+found no such case, and its sign-off no short.
+
+The fix (commit ``9a37307``): before it routes, the route session lays the pin
+shapes of every cell on a changed net on a grid of 1 um by layer, and tests
+each frozen wire and via kept in the region against them. A frozen net that
+crosses a pin of another net goes back to the main session, which starts
+the round again with that net among the routed ones. On revision 1's ECO
+run again with it::
+
+   eco route: 141473 nets frozen, 148977 of their shapes kept, 144 s
+   eco route: 1 frozen nets cross a pin of a cell on a changed net (net14105)
+   eco route: 180 nets, 1806 of 51947 um2 kept, 4 s
+
+It names the one net of the short, on the input that gave the short, so the
+check was seen to fail on a bad input. The round then routed 180 nets to
+2 markers, moved the same two new cells, and routed 10 nets to 0 markers in
+round 2; the stage took 957 s at 8 threads (its log still counts 179 nets
+in round 1, since the crossing net joins inside the round).
 
 Not done
 --------
 
-* The fix of the short, and revision 1's whole sign-off after it.
+* Revision 1's whole sign-off after the fix.
 * ``make signoff`` for both revisions as one run, and the release run.

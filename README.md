@@ -35,7 +35,10 @@ routed database added 107 cells and moved none, and its whole sign-off
 (run 028) passed 27 checks, among them the frozen table, the cell goals,
 timing, drop, equivalence to its synthesis and to its RTL, and DRC, but
 failed routing and LVS on one short between a frozen net's M2 jog and a new
-cell's input pin (review R40).
+cell's input pin (review R40). The ECO's route now tests frozen wires against
+the pins of the cells on changed nets and routes a net that crosses one
+(commit `9a37307`); the ECO run again with it routed that net too, and
+revision 1's whole sign-off after the fix has not run.
 
 ## Targets and results
 
@@ -122,7 +125,7 @@ route 34 min (7 threads), detailed route and fill 1 h 46 min (12 threads,
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 32 minutes in run 027); review findings R21 to R28 and R37 to R39 are entered. Open: one uninterrupted `make signoff` from a clean checkout to that verdict with its stage times (R22; the stages timed one by one in runs 026 and 027 add up to 4 h 57 min); the detailed route's 45.1 GB peak (R23); CI's time (R27) |
-| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on run 027's routed base database (`make zt-final`: 107 cells added, 45 removed, 179 nets rerouted to 0 router markers in 22 minutes); revision 1's whole sign-off ran (run 028): 27 checks passed, with 107 cells added and 0 moved, the frozen table unchanged and the timing, drop and equivalence checks passing; `make views` for both revisions, every view check passing (runs 027 and 028); `make signoff` builds revision 1 beside the base's sign-off and then signs it off (not yet run as one make). Open: the short that fails revision 1's routing and LVS checks (R40), and its sign-off after the fix; the release run from a clean checkout, `signoff run --release`, and the release note |
+| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on run 027's routed base database (`make zt-final`: 107 cells added, 45 removed, 179 nets rerouted to 0 router markers in 22 minutes); revision 1's whole sign-off ran (run 028): 27 checks passed, with 107 cells added and 0 moved, the frozen table unchanged and the timing, drop and equivalence checks passing; `make views` for both revisions, every view check passing (runs 027 and 028); `make signoff` builds revision 1 beside the base's sign-off and then signs it off (not yet run as one make). Open: revision 1's whole sign-off after the fix of the short that failed its routing and LVS checks (R40); the release run from a clean checkout, `signoff run --release`, and the release note |
 
 ## Tools
 
