@@ -104,7 +104,15 @@ It names the one net of the short, on the input that gave the short, so the
 check was seen to fail on a bad input. The round then routed 180 nets to
 2 markers, moved the same two new cells, and routed 10 nets to 0 markers in
 round 2; the stage took 957 s at 8 threads (its log still counts 179 nets
-in round 1, since the crossing net joins inside the round).
+in round 1, since the crossing net joins inside the round). On the new final
+database, sign-off's LVS alone passes with no short::
+
+   signoff run signoff/harbinger_enc_zt.toml --only routing,lvs -j 12 --out build/signoff/zt-routing
+   PASS  lvs          7 of 7 items passed, 305 s
+   PASS  routing      6 of 6 items passed, 1201 s
+   SIGNOFF PARTIAL harbinger_enc_zt (not signed off): 2 passed
+
+The other checks were not run on the new final database.
 
 Not done
 --------

@@ -38,7 +38,9 @@ failed routing and LVS on one short between a frozen net's M2 jog and a new
 cell's input pin (review R40). The ECO's route now tests frozen wires against
 the pins of the cells on changed nets and routes a net that crosses one
 (commit `9a37307`); the ECO run again with it routed that net too, and
-revision 1's whole sign-off after the fix has not run.
+sign-off's routing and LVS checks alone then pass on revision 1's new final
+database. Revision 1's
+whole sign-off after the fix has not run.
 
 ## Targets and results
 
