@@ -501,5 +501,6 @@ eight more, R29 to R36.
        region against the pin shapes of the cells on changed nets, and a net
        that crosses one is routed too. On revision 1's ECO it names
        ``net14105`` alone.
-     - Run 028: after the fix, sign-off's routing and LVS checks alone pass
-       on revision 1's new final database; its whole sign-off has not run.
+     - Run 028: after the fix, revision 1's whole sign-off on its new final
+       database ends ``SIGNOFF PASS`` (29 passed; LVS 7 of 7, routing 6 of
+       6).

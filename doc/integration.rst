@@ -342,13 +342,13 @@ and derates:
      - +33.6 ps
      - 
 
-Revision 1's views (run 027) differ from these by under 2.5 ps at every
-row: at SS its ``core_clk`` port-to-register slacks are +90.0 ps in setup and
-+20.6 ps in hold from the mean register clock, and its views read +488.6 ps
-and -272.5 ps, as the base's do; at FF they are +267.0 ps and -1.5 ps, and
-+530.4 ps and -196.5 ps in the view. Its pin order file is byte for byte the
-base's, and its LEF abstract equals the base's but for the header comments,
-as its frozen table requires.
+Revision 1's views, rebuilt on its final database of run 028 after the fix
+of review R40, differ from these by under 2 ps at every row: at SS its
+``core_clk`` port-to-register slacks are +90.0 ps in setup and +20.6 ps in
+hold from the mean register clock, and its views read +488.6 ps and
+-272.5 ps, as the base's do; at FF they are +268.5 ps and 0.0 ps, and
++530.4 ps and -196.5 ps in the view. Its pin order file and its LEF abstract
+are byte for byte the base's, as its frozen table requires.
 
 The view has no registers, so the same SDC counts its budgets from the clock
 port, and the first two columns differ by the latency. The view's checks carry

@@ -112,10 +112,39 @@ database, sign-off's LVS alone passes with no short::
    PASS  routing      6 of 6 items passed, 1201 s
    SIGNOFF PARTIAL harbinger_enc_zt (not signed off): 2 passed
 
-The other checks were not run on the new final database.
+The whole sign-off on the new final database then ran alone of the other
+sign-off runs, beside the first stages (placement to global route) of the
+release run 029::
+
+   signoff run signoff/harbinger_enc_zt.toml -j 8 --record
+   SIGNOFF PASS harbinger_enc_zt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 1 h 05 min 42 s, and its main process held 23.6 GB at its peak
+(``/usr/bin/time``). Its figures are those of the failed run but for the
+wire length (707,571 um, 4 um more), which it wrote to
+``runs/signoff.csv``::
+
+   pass cells_added : 107 (at most 150); cells_moved : 0 (at most 300); cells_removed : 45
+   setup at SS +2.912 ps, hold at FF +10.335 ps; drop 1.7977% (12.6 mV), 100.6 mW
+   lvs 7 of 7, routing 6 of 6 (router_violations 0), drc 3 of 3 (53,067 markers not judged)
+   frozen 5 of 5; equiv 6 of 6; rtl 7 of 7; mutants 96.7% and 90%
+
+The routing check took 3,872 s of the run. ``make zt-own-checks ZT_FINAL=``
+passed on the same database in 7 minutes: the scan shift through all 17
+chains (16 of 1,231 to 1,236 flops on ``core_clk``, 74 on ``ring_clk``),
+the four-state reset check on the patched RTL, and the cell mix (SLVT 5.1%).
+
+``make views REVISION=zt
+VIEWS_RESULTS=build/zt/orfs/results/asap7/harbinger_enc/base`` rebuilt
+revision 1's views on the new final database in 20 minutes; every view
+check passes. The pin order file and the LEF abstract are now byte for byte
+the base revision's (run 027's views). At SS the ``core_clk`` port-to-register
+slacks are +90.0 ps in setup and +20.6 ps in hold from the mean register
+clock, and the views read +488.6 ps and -272.5 ps; at FF, +268.5 ps and
+0.0 ps, and +530.4 ps and -196.5 ps in the view.
 
 Not done
 --------
 
-* Revision 1's whole sign-off after the fix.
-* ``make signoff`` for both revisions as one run, and the release run.
+* ``make signoff`` for both revisions as one run from a clean checkout, and
+  the release run (run 029).

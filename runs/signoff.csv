@@ -28,4 +28,4 @@ harbinger_enc_zt,power_mw,100.558
 harbinger_enc_zt,setup_slack_ns,0.002912
 harbinger_enc_zt,synth_cells,125982
 harbinger_enc_zt,timed_endpoints,81842
-harbinger_enc_zt,wire_length_um,707567
+harbinger_enc_zt,wire_length_um,707571

@@ -30,17 +30,19 @@ commit `0486761`; its figures are in `runs/signoff.csv`. No single
 timed rebuild of review R22 is still open, and release 1.0 has not been
 made.
 
-Revision 1 (zero-tree signaling) is not signed off. Its ECO on run 027's
-routed database added 107 cells and moved none, and its whole sign-off
-(run 028) passed 27 checks, among them the frozen table, the cell goals,
-timing, drop, equivalence to its synthesis and to its RTL, and DRC, but
-failed routing and LVS on one short between a frozen net's M2 jog and a new
-cell's input pin (review R40). The ECO's route now tests frozen wires against
-the pins of the cells on changed nets and routes a net that crosses one
-(commit `9a37307`); the ECO run again with it routed that net too, and
-sign-off's routing and LVS checks alone then pass on revision 1's new final
-database. Revision 1's
-whole sign-off after the fix has not run.
+Revision 1 (zero-tree signaling) is signed off too. Its ECO on run 027's
+routed database added 107 cells and moved none. Its first whole sign-off
+(run 028) failed routing and LVS on one short between a frozen net's M2 jog
+and a new cell's input pin (review R40). The ECO's route now tests frozen
+wires against the pins of the cells on changed nets and routes a net that
+crosses one (commit `9a37307`). On the final database of the ECO run again
+with it, the whole `signoff run signoff/harbinger_enc_zt.toml` ended
+`SIGNOFF PASS` (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable), and its own checks passed (run 028).
+
+The release run (run 029: `make signoff` and the views of both revisions
+from a clean checkout of commit `3b9ddd2`) has started and has not ended, so
+release 1.0 has not been made.
 
 ## Targets and results
 
@@ -48,7 +50,8 @@ Function figures are from commit `5f309e9`, the last change to the RTL, the
 testbench or the model, and sign-off's own runs of them in run 027. Layout
 and sign-off figures of the base revision are from run 027, and revision
 1's from run 028 (its ECO on run 027's routed database, its views and its
-sign-off); the Run column names the base revision's run. The block is flat, so
+sign-off); the Run column names the base revision's run, and revision 1's
+where its figure comes from another. The block is flat, so
 its sign-off timing is flat timing.
 
 The RTL is frozen at commit `5f309e9`. A later change to `rtl/` needs a
@@ -82,9 +85,9 @@ tree.
 | SLVT share | at most 35% | 5.1% | 5.1% | `checks/cell_mix.tcl` beside run 027 |
 | Static IR drop | 2% per rail | VDD 1.80% (12.6 mV) at map SRAM 0, VSS 1.68%; at TT with the workload's 100.2 mW and the SRAM powers | VDD 1.80%, VSS 1.68% | run 027 |
 | Power | none given | 100.2 mW on the testbench's workload run at 1.0 GHz, TT | 100.6 mW on its workload run | run 027 |
-| LVS | clean | pass | fails: 1 short, `net14105` to `zt_eco_net_29` (review R40) | run 027 |
-| DRC | clean | pass on 111 of the die's 551 windows; 53,057 markers in the 17 rules that stock blocks break are not judged | pass on the same windows | run 027 |
-| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the kit has no antenna rule) | fails: the same short (M2, at 171.15, 19.09 um) | run 027 |
+| LVS | clean | pass | pass, after the fix of a short (review R40) | run 027; run 028 |
+| DRC | clean | pass on 111 of the die's 551 windows; 53,057 markers in the 17 rules that stock blocks break are not judged | pass; 53,067 markers not judged | run 027; run 028 |
+| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the kit has no antenna rule) | pass | run 027; run 028 |
 | Hand-off views | built and compared | all views built; the LEF's pins match the GDS's labels, both Liberty views within 0.5 ps of the block, pin order pass | all views built and their checks pass; pin order and LEF equal to the base's | `make views`, run 027 |
 
 The design is more than twice the planned 50,000 instances. Run 002 and
@@ -127,7 +130,7 @@ route 34 min (7 threads), detailed route and fill 1 h 46 min (12 threads,
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 32 minutes in run 027); review findings R21 to R28 and R37 to R39 are entered. Open: one uninterrupted `make signoff` from a clean checkout to that verdict with its stage times (R22; the stages timed one by one in runs 026 and 027 add up to 4 h 57 min); the detailed route's 45.1 GB peak (R23); CI's time (R27) |
-| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on run 027's routed base database (`make zt-final`: 107 cells added, 45 removed, 179 nets rerouted to 0 router markers in 22 minutes); revision 1's whole sign-off ran (run 028): 27 checks passed, with 107 cells added and 0 moved, the frozen table unchanged and the timing, drop and equivalence checks passing; `make views` for both revisions, every view check passing (runs 027 and 028); `make signoff` builds revision 1 beside the base's sign-off and then signs it off (not yet run as one make). Open: revision 1's whole sign-off after the fix of the short that failed its routing and LVS checks (R40); the release run from a clean checkout, `signoff run --release`, and the release note |
+| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on run 027's routed base database (`make zt-final`: 107 cells added, 45 removed, 179 nets rerouted to 0 router markers in 22 minutes); revision 1's whole sign-off after the fix of a short (R40) ends `SIGNOFF PASS` with 29 checks passed, 107 cells added and 0 moved, and its own checks pass (run 028); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal (runs 027 and 028); `make signoff` builds revision 1 beside the base's sign-off and then signs it off. Open: the release run from a clean checkout with `signoff run --release` on both configurations (run 029, started), and the release note |
 
 ## Tools
 
