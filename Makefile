@@ -20,7 +20,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff signoff-base zt-own-checks FORCE
+.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad scan-shift early placed-checks bench ci signoff signoff-base zt-own-checks drt-memory-probe FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -144,6 +144,20 @@ bench:
 
 ci:
 	bash .ci/run
+
+# Review R23: the memory of detailed routing against its thread count. The flow's detailed route
+# on the global-routed database, at PROBE_THREADS threads in a folder of its own, stopped after
+# PROBE_LIMIT seconds; its progress lines give the memory at each tenth of the first pass, to set
+# beside those of the flow's own route log. The stop is expected, so its status is not a result.
+PROBE ?= build/probe/drt$(PROBE_THREADS)
+PROBE_THREADS ?= 8
+PROBE_LIMIT ?= 840
+drt-memory-probe:
+	mkdir -p $(PROBE)/results/asap7/harbinger_enc/base
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROBE)/results/asap7/harbinger_enc/base/
+	cp -r $(WORK)/objects $(PROBE)/
+	-timeout $(PROBE_LIMIT) $(ORFS_ROUTE) WORK_HOME=$(PROBE) NUM_CORES=$(PROBE_THREADS) do-5_2_route
+	grep -A1 Completing $(PROBE)/logs/asap7/harbinger_enc/base/5_2_route*.log
 
 # the project's own checks on the final database
 FINAL ?= final

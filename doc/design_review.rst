@@ -280,9 +280,16 @@ eight more, R29 to R36.
        resident size fell to 4 to 5 GB between passes, where it had stayed
        at 36 GB, but the peak within the first two passes was 40.1 GB, as
        before. The peak is data held by one pass, not allocator waste.
+       A probe on run 026's global-routed database at 8 threads (stopped
+       after 14 minutes, beside global route's 7 threads) held 14.1 GB at
+       10% of the first pass and 25.0 GB at 20%, where run 026 at 12 threads
+       held 14.9 and 25.9 GB: the memory follows the share of the die routed
+       in a pass, not the thread count, so fewer threads would not lower the
+       peak. Open: no fix.
      - Run 021 (detailed route log, ``DRT-0267`` lines). Run 026, with the
        C library's allocator and nothing beside it, peaked at 45.1 GB in its
-       second pass and routed in 1 h 45 min.
+       second pass and routed in 1 h 45 min. Run 030 (``make
+       drt-memory-probe``): the probe at 8 threads.
    * - R24
      - An ECO round on the routed database cost about two hours, because a
        marker left anywhere makes the router redo the whole die.
