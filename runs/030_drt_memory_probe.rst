@@ -4,7 +4,8 @@ Detailed route memory against threads (review R23)
 Run 026's detailed route peaked at 45.1 GB at 12 threads. Whether fewer
 threads lower that peak was probed on run 026's global-routed database
 (``5_1_grt.odb``, from the build of runs 026 and 027) with the flow's own
-route settings::
+route settings, by a script outside the repository that ran the same
+commands as the target written from it afterwards::
 
    make drt-memory-probe PROBE_THREADS=8 PROBE_LIMIT=840
 
