@@ -308,6 +308,24 @@ cells where so marked.
      - pass, 0 router markers
      - 19,351
      - 141,547
+   * - 028 revision 1: the zero-tree ECO on run 027's routed database, then its whole sign-off
+     - sign-off, ``SIGNOFF PASS`` after the fix of one short (review R40)
+     - +2.9 (SS, sign-off)
+     - 0.0
+     - +10.3 (FF, sign-off)
+     - 0
+     - pass, 0 router markers
+     - 19,357
+     - 141,609
+   * - 030 detailed route at 8 threads, for its memory (review R23)
+     - detailed route, stopped at 20% of its first pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
