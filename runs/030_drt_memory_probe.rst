@@ -38,6 +38,10 @@ threads:
      - 4 min 46 s
      - 25.9 GB
 
+The make target itself then ran once, beside the release run's ECO stage,
+with ``PROBE_LIMIT=480``: it reached 10% of the first pass at 3 min 10 s
+with 14.1 GB, as the script had, and was stopped there.
+
 The memory follows the share of the die that the pass has routed, and
 hardly the thread count: a third fewer threads held 0.9 GB less at each
 mark. Fewer threads would therefore not lower the peak, which run 026 reached
