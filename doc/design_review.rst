@@ -270,8 +270,11 @@ eight more, R29 to R36.
        sign-off (56 min, ``SIGNOFF PASS``): 4 h 57 min in all, each stage
        timed once. ``make signoff`` runs revision 1's ECO and final stage
        beside the base's sign-off, and its sign-off after it (about 1 h
-       more). Open: one uninterrupted ``make signoff`` from a clean
-       checkout, timed.
+       more). Run 029, the release run, made ``make signoff`` from a clean
+       checkout in one run at 12 threads: the base revision was signed off
+       4 h 45 min 42 s after the start, and the whole run, with revision 1, ended after 5 h 36 min 10 s. At that
+       pinned thread count every database came out byte for byte as in runs
+       026 to 028.
    * - R23
      - Detailed routing peaked at 41 to 43 GB of the machine's 48 GiB, so
        nothing large could run beside it.

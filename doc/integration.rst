@@ -259,7 +259,8 @@ with the SDC that wrote it and then with the loads, as the SoC would, and
 compares every port with the block's own flat timing at that corner from the
 same SDC.
 
-On run 027's final databases of both revisions both views pass. Without
+On run 027's final databases of both revisions both views pass, and the
+release run 029 rebuilt the base revision's views byte for byte. Without
 derates, every input equals the block within 0.5 ps, and so does every
 output in setup without loads. A view keeps one clock-to-output table, from
 the slowest path and the first arc of the port's driver, so with the loads

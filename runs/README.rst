@@ -317,6 +317,15 @@ cells where so marked.
      - pass, 0 router markers
      - 19,357
      - 141,609
+   * - 029 release run: ``make signoff`` of both revisions and their views from a clean checkout of ``3b9ddd2``
+     - sign-off of both revisions under the release bars, ``SIGNOFF PASS``; every database byte for byte that of runs 027 and 028
+     - +2.9 (SS, sign-off)
+     - 0.0
+     - +10.3 (FF, sign-off)
+     - 0
+     - pass, 0 router markers
+     - 19,351 (revision 1: 19,357)
+     - 141,547 (revision 1: 141,609)
    * - 030 detailed route at 8 threads, for its memory (review R23)
      - detailed route, stopped at 20% of its first pass
      - n/a

@@ -9,50 +9,48 @@ adaptive binary arithmetic coder lanes and packs the streams into a 128-bit
 AXI4-Stream. A byte-wide register ring on its own clock configures it. The
 block is one flat level, `harbinger_enc`, with eleven SRAM macros.
 
-![Final base revision, run 027](runs/027_final.png)
+<img src="runs/027_final.png" width="480" alt="Final base revision: the release run's database, byte for byte run 027's">
+
+The final base revision (run 027; the release run 029 rebuilt it byte for
+byte). Layers: M2 and M3 green, M4 and M5 orange, M6 pink, M7 purple. The
+eleven SRAMs are the columns where M6 shows, with no cell wiring under it.
 
 The documents are in `doc/`: the specification with the floorplan and the
 clocking (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the bitstream (`doc/bitstream.rst`), integration notes
-(`doc/integration.rst`) and the design review (`doc/design_review.rst`).
+(`doc/integration.rst`), the release note (`doc/release.rst`) and the design
+review (`doc/design_review.rst`).
 The runs of the flow and their records are in `runs/`.
 
-## Status
+## Release 1.0
 
-The base revision is signed off: the whole `signoff run
-signoff/harbinger_enc.toml` of run 027 ended `SIGNOFF PASS` (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
-and the project's own checks passed on the same database. Run 027 is run
-026's database (rebuilt from a clean checkout through detailed routing)
-taken through the ECO, final and sign-off stages by `make signoff` at
-commit `0486761`; its figures are in `runs/signoff.csv`. No single
-`make signoff` from a clean checkout has yet run to that verdict, so the
-timed rebuild of review R22 is still open, and release 1.0 has not been
-made.
+Release 1.0 is commit `3b9ddd2`. The release run (run 029) built both
+revisions from a clean checkout of it with `make signoff NUM_CORES=12
+ZT_JOBS=8 SIGNOFF_ARGS=--release`, under the release bars, and then the
+hand-off views of both with `make views`:
 
-Revision 1 (zero-tree signaling) is signed off too. Its ECO on run 027's
-routed database added 107 cells and moved none. Its first whole sign-off
-(run 028) failed routing and LVS on one short between a frozen net's M2 jog
-and a new cell's input pin (review R40). The ECO's route now tests frozen
-wires against the pins of the cells on changed nets and routes a net that
-crosses one (commit `9a37307`). On the final database of the ECO run again
-with it, the whole `signoff run signoff/harbinger_enc_zt.toml` ended
-`SIGNOFF PASS` (29 checks passed; antenna, rebuilt, levels, faults and
-record not applicable), and its own checks passed (run 028).
+- the base revision: `SIGNOFF PASS harbinger_enc: 29 passed` (frozen,
+  antenna, rebuilt, levels and faults not applicable), 4 h 45 min 42 s
+  after the start, its own checks passing on the same database;
+- revision 1: `SIGNOFF PASS harbinger_enc_zt: 30 passed` (antenna,
+  rebuilt, levels and faults not applicable), its own checks passing; the
+  whole `make signoff` took 5 h 36 min 10 s;
+- the views of both revisions, every view check passing.
 
-The release run (run 029: `make signoff` and the views of both revisions
-from a clean checkout of commit `3b9ddd2`) has started and has not ended, so
-release 1.0 has not been made.
+Nothing is pending in either revision, so these two sign-off runs are the
+`signoff run --release` of both configurations. Every database of the run
+is byte for byte that of runs 027 (base) and 028 (revision 1). The release
+note (`doc/release.rst`) lists the views, the revisions and their bitstream
+difference, and the known weaknesses.
+
+The figures in this README come from the release run, whose databases are
+byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
+column names another run. Function figures are from commit `5f309e9`, the
+last change to the RTL, the testbench or the model. The documents' figures
+name their own runs. The block is flat, so its sign-off timing is flat
+timing.
 
 ## Targets and results
-
-Function figures are from commit `5f309e9`, the last change to the RTL, the
-testbench or the model, and sign-off's own runs of them in run 027. Layout
-and sign-off figures of the base revision are from run 027, and revision
-1's from run 028 (its ECO on run 027's routed database, its views and its
-sign-off); the Run column names the base revision's run, and revision 1's
-where its figure comes from another. The block is flat, so
-its sign-off timing is flat timing.
 
 The RTL is frozen at commit `5f309e9`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test. Revision 1
@@ -61,34 +59,34 @@ tree.
 
 | Target | Limit | Base revision | Revision 1 | Run |
 |---|---|---|---|---|
-| Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | 2.0000 | sign-off's bench in run 027; `make zt-bench` |
-| Testbench | twelve runs pass, under 40 s | 12 of 12 pass | 12 of 12 pass, with revision 1 vectors | run 027 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | the same three survivors | run 027, `bash tb/unit_benches.sh` |
-| Coverage | 90% of lines and branches | 99.16%, 98.95% | pass | run 027 |
-| Gate-level testbench | every run on both netlists, random starts | pass: all twelve runs on the synthesized and final netlists, each from three random starts and from all ones | pass, the same runs and starts | run 027 |
-| Netlist against synthesis | proved equal | pass: all 19,836 registers and 156 outputs | pass | run 027 |
-| Netlist against RTL | proved equal | pass; 63 of 61,077 compare points (the binarizer's copies of the stripe height) rest on 20,000 random cycles | pass against its patched RTL | run 027 |
-| Reset of each domain alone, four-state | no unknown control output | pass | pass | own checks beside run 027 |
+| Sustained rate, six lanes | at most 2.0 cycles per pixel | 2.0000 | 2.0000 | run 029 |
+| Testbench | twelve runs pass, under 40 s | 12 of 12 pass in 35.2 s | 12 of 12 pass, with revision 1 vectors, in 46.1 s: over the 40 s | run 029 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90%; the three survivors stay survivors of the top-level draw: unit benches of `coder_lane` and `lift_l25` catch two of them when planted, the third only delays the stream (`tb/README.rst`) | the same three survivors | run 029; `bash tb/unit_benches.sh` |
+| Coverage | 90% of lines and branches | 99.16%, 98.95% | pass | run 029 |
+| Gate-level testbench | every run on both netlists, random starts | pass: all twelve runs on the synthesized and final netlists, each from three random starts and from all ones | pass, the same runs and starts | run 029 |
+| Netlist against synthesis | proved equal | pass: all 19,836 registers and 156 outputs | pass | run 029 |
+| Netlist against RTL | proved equal | pass; 63 of 61,077 compare points (the binarizer's copies of the stripe height) rest on 20,000 random cycles | pass against its patched RTL | run 029 |
+| Reset of each domain alone, four-state | no unknown control output | pass | pass | own checks in run 029 |
 | Model round trip | lossless | every round trip of `python3 model/check.py` | every round trip | `python3 model/check.py` |
 | Coding efficiency | none given | 0.15 bits per pixel for a flat frame, 18.2 for the textured case | 0.15 and 18.8 | `python3 model/efficiency.py` |
-| Core clock at SS with 5% OCV, 30 ps | slack not negative | +2.9 ps (func, SS), in one coder lane's range register; +0.8 ps at global route | +2.9 ps, the same path | run 027 |
-| Hold in both modes at SS, TT and FF | slack not negative | met in both modes at every corner, worst +10.3 ps at FF | worst +10.3 ps at FF | run 027 |
-| Slew, capacitance | at most 0.32 ns | no violation (worst 0.3193 ns at SS) | no violation | run 027 |
-| Instances | about 50,000 | 126,098 synthesized cells; 141,547 placed cells with taps | 125,982 synthesized cells; 107 added and 45 removed by the ECO | run 027 |
-| ECO budget | at most 150 cells added, 300 moved | not applicable | 107 added, 0 moved | run 027 |
-| Outline | die at most 52,000 um2 | 286.421 x 180.513 um, 51,703 um2, fixed since RTL freeze | the same, held by the frozen table | run 027, `make check-floorplan` |
-| Utilization at the floorplan | 56% | 56.1% at the floorplan, 55.5% after placement | not applicable | run 027, `make check-floorplan` |
-| Core aspect ratio | 1.6:1 | 282.4 x 176.3 um (1.602) | the same | `make check-floorplan` |
-| Pin sides | pix west, cod east, ring south | pass | the same pins, held by the frozen table | `make check-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | 0 router markers | run 027 |
-| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,833 scan flops, shift passes through every chain of the final netlist | the same chains; shift passes on its final netlist | own checks beside run 027 |
-| SLVT share | at most 35% | 5.1% | 5.1% | `checks/cell_mix.tcl` beside run 027 |
-| Static IR drop | 2% per rail | VDD 1.80% (12.6 mV) at map SRAM 0, VSS 1.68%; at TT with the workload's 100.2 mW and the SRAM powers | VDD 1.80%, VSS 1.68% | run 027 |
-| Power | none given | 100.2 mW on the testbench's workload run at 1.0 GHz, TT | 100.6 mW on its workload run | run 027 |
-| LVS | clean | pass | pass, after the fix of a short (review R40) | run 027; run 028 |
-| DRC | clean | pass on 111 of the die's 551 windows; 53,057 markers in the 17 rules that stock blocks break are not judged | pass; 53,067 markers not judged | run 027; run 028 |
-| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the kit has no antenna rule) | pass | run 027; run 028 |
-| Hand-off views | built and compared | all views built; the LEF's pins match the GDS's labels, both Liberty views within 0.5 ps of the block, pin order pass | all views built and their checks pass; pin order and LEF equal to the base's | `make views`, run 027 |
+| Core clock at SS with 5% OCV, 30 ps | slack not negative | +2.9 ps (func, SS), in one coder lane's range register; +0.8 ps at global route | +2.9 ps, the same path | run 029 |
+| Hold in both modes at SS, TT and FF | slack not negative | met in both modes at every corner, worst +10.3 ps at FF | worst +10.3 ps at FF | run 029 |
+| Slew, capacitance | at most 0.32 ns | no violation (worst 0.3193 ns at SS) | no violation | run 029 |
+| Instances | about 50,000 | 126,098 synthesized cells; 141,547 placed cells with taps | 125,982 synthesized cells; 107 added and 45 removed by the ECO | run 029 |
+| ECO budget | at most 150 cells added, 300 moved | not applicable | 107 added, 0 moved | run 029 |
+| Outline | die at most 52,000 um2 | 286.421 x 180.513 um, 51,703 um2, fixed since RTL freeze | the same, held by the frozen table | own checks in run 029 |
+| Utilization at the floorplan | 56% | 56.1% at the floorplan, 55.5% after placement | not applicable | own checks in run 029 |
+| Core aspect ratio | 1.6:1 | 282.4 x 176.3 um (1.602) | the same | own checks in run 029 |
+| Pin sides | pix west, cod east, ring south | pass | the same pins, held by the frozen table | own checks in run 029 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow at global route, 0 router markers | 0 router markers | run 029 |
+| Scan | 16 chains on core_clk, 1 on ring_clk, every flop | 17 chains, 19,833 scan flops, shift passes through every chain of the final netlist | the same chains; shift passes on its final netlist | own checks in run 029 |
+| SLVT share | at most 35% | 5.1% | 5.1% | own checks in run 029 |
+| Static IR drop | 2% per rail | VDD 1.80% (12.6 mV) at map SRAM 0, VSS 1.68%; at TT with the workload's 100.2 mW and the SRAM powers | VDD 1.80%, VSS 1.68% | run 029 |
+| Power | none given | 100.2 mW on the testbench's workload run at 1.0 GHz, TT | 100.6 mW on its workload run | run 029 |
+| LVS | clean | pass | pass, after the fix of a short (review R40) | run 029 |
+| DRC | clean | pass on 111 of the die's 551 windows; 53,057 markers in the 17 rules that stock blocks break are not judged | pass; 53,067 markers not judged | run 029 |
+| Routing, antennas | clean | pass, no open, short or rule marker; antennas not applicable (the kit has no antenna rule) | pass | run 029 |
+| Hand-off views | built and compared | all views built; the LEF's pins match the GDS's labels, both Liberty views within 0.5 ps of the block, pin order pass | all views built and their checks pass; pin order and LEF byte for byte the base's | `make views` in run 029 |
 
 The design is more than twice the planned 50,000 instances. Run 002 and
 `doc/design_review.rst` (finding R15) give where the cells go. No lane count
@@ -115,22 +113,25 @@ the nets of the cells around it (review R39). In run 027 the ECO repair took
 setup from -18.2 ps to +2.9 ps at SS in 32 minutes, and sign-off read 1.80%
 on VDD.
 
-Stage times of the base revision, from the logs of runs 026 and 027 (each
-stage timed once, not in one uninterrupted run): synthesis 8 min (1 thread),
-floorplan 3 min, placement 25 min (12 threads), clock tree 20 min and global
-route 34 min (7 threads), detailed route and fill 1 h 46 min (12 threads,
-45.1 GB at its peak), ECO 32 min, final 13 min, sign-off 56 min (`-j 12`):
-4 h 57 min in all.
+Stage times of the release run 029, from its logs (`python3
+flow/stage_times.py`, record in `runs/029_release.rst`): synthesis 8 min
+(1 thread), floorplan 2 min, placement 26 min, clock tree 18 min, global
+route 29 min, detailed route and fill 1 h 44 min (12 threads, 42.3 GiB at
+its peak, nothing beside it), ECO 36 min with its extraction, final 9 min,
+sign-off 49 min (`-j 12`): the base revision signed off 4 h 45 min 42 s
+after the start. Revision 1's synthesis, ECO (19 min at 8 threads) and final stage ran beside
+the base revision's sign-off, and its sign-off (50 min) after it: the whole
+`make signoff` took 5 h 36 min 10 s.
 
-## Work items
+## Closed and open
 
 | Item | State |
 |---|---|
 | Trial netlist: specification, model, RTL, testbench, constraints, flow through placement at 1.0 GHz | done: every survivor of the mutant draw has a unit-bench test or a written reason (`tb/README.rst`); the instance count stays more than twice the budget (review R15) |
 | First full pass: scan, clock trees, routing, GDS, full sign-off in both modes, coverage, RTL freeze | done: runs 013 to 020, RTL frozen at `5f309e9`; its open items went on to the closure below |
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
-| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | open. Done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 32 minutes in run 027); review findings R21 to R28 and R37 to R39 are entered. Open: one uninterrupted `make signoff` from a clean checkout to that verdict with its stage times (R22; the stages timed one by one in runs 026 and 027 add up to 4 h 57 min); the detailed route's 45.1 GB peak (R23); CI's time (R27) |
-| Zero-tree revision, hand-off views of both revisions, release 1.0 | open. Done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, and `make zt-bench` passes the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on run 027's routed base database (`make zt-final`: 107 cells added, 45 removed, 179 nets rerouted to 0 router markers in 22 minutes); revision 1's whole sign-off after the fix of a short (R40) ends `SIGNOFF PASS` with 29 checks passed, 107 cells added and 0 moved, and its own checks pass (run 028); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal (runs 027 and 028); `make signoff` builds revision 1 beside the base's sign-off and then signs it off. Open: the release run from a clean checkout with `signoff run --release` on both configurations (run 029, started), and the release note |
+| Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
+| Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
 
 ## Tools
 
