@@ -41,7 +41,9 @@ Nothing is pending in either revision, so these two sign-off runs are the
 `signoff run --release` of both configurations. Every database of the run
 is byte for byte that of runs 027 (base) and 028 (revision 1). The release
 note (`doc/release.rst`) lists the views, the revisions and their bitstream
-difference, and the known weaknesses.
+difference, and the known weaknesses. Later commits change
+only documents, the stage-time reader and the route memory probe's make
+target, none of them an input of a stage.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
