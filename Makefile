@@ -45,7 +45,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/place flow/cts.mk flow/clock_tree.tcl flow/clock.tcl constraints/*.sdc
+	@$(STAMP) $@ $(STAMPS)/place flow/cts.mk flow/clock_tree.tcl flow/clock.tcl flow/clock_sram.tcl flow/clock_balance.tcl constraints/*.sdc
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts

@@ -496,6 +496,34 @@ pin, which is clocked where the leaf buffer's input was, about 40 ps before
 the macro's pin was, so the chip-enable paths lose that and the gate's setup
 time.
 
+The tree builder balances its gate trees coarsely. In the first gated trial
+(run 032) it took each gate for a macro sink, built the tree above the gates
+apart from the register trees, and balanced them with chains of its only
+buffer, BUFx24, 24 ps a stage at SS: 128 delay buffers, eleven of them in one
+chain ahead of the free register tree. The branches' means came out between
+445 and 590 ps at SS, the free registers 39 ps after the mean, and the SRAMs
+16 to 91 ps after it. The clock stage therefore balances the branches again
+once the SRAM gates hang on the tree and before any repair
+(``flow/clock_balance.tcl``):
+
+- A branch is what one point clocks: a gate's clock pin, or the input of the
+  buffer that drives one of the tree builder's register trees (the net named
+  after the clock with ``_regs``). An SRAM gate is a branch of its own, timed
+  at its macro's clock pin.
+- The target is the median register's latency at SS on placement parasitics,
+  with clock wires as M5.
+- A branch more than 8 ps late takes its clock from the net up the buffers
+  above it whose arrival comes nearest to what it needs, if that net's driver
+  lies within 60 um of the pin and the net has taken fewer than eight moved
+  pins. Buffers left without a load are removed.
+- A branch more than 8 ps early gets BUFx4f cells ahead of its pin, about
+  14 ps each.
+- The tree is timed again after each of up to five passes.
+
+Moving a pin adds its wire to the net above, so a net that takes many pins
+slows, and a branch whose nets above lie further than the reach stays late.
+Both limit what the step gains; run 035 gives its figures.
+
 A gate latches its enable while its clock is low, so the enable must arrive
 before the rising edge at the gate's clock pin, less the gate's setup time
 (39 ps for ICGx1 at SS). That pin is ahead of the gate's registers by the
