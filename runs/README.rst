@@ -362,6 +362,24 @@ cells where so marked.
      - not run
      - n/a
      - n/a
+   * - 034 gated netlist of run 032 to detailed route, in the project's build folder
+     - detailed route; the ECO stage, final stage and sign-off were running at landing
+     - +0.2 (global route)
+     - 0.0
+     - +20.0 (global route)
+     - 0
+     - 0 router violations
+     - n/a
+     - n/a
+   * - 035 clock stage with the balance step, on run 032's placed database
+     - clock tree; global route was running at landing
+     - 0.0
+     - 0.0
+     - +20.0
+     - n/a
+     - not run
+     - n/a
+     - 131,385
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

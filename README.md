@@ -77,11 +77,24 @@ Done so far:
 - The LEF abstract obstructs M8 over the block (review R41); `make views`
   and `make views-check-bad` on release 1.0's rebuilt final database passed
   it and rejected both broken copies (run 031).
+- The gated netlist through detailed route in the project's build folder
+  (run 034, the tree builder's own balance): no router violation left, 654,621
+  um of wire (707,139 in release 1.0), 45.5 GB at the router's peak. Its
+  repair on the routed database, final stage and sign-off were still running
+  when this was written.
+- A balance step in the clock stage after the tree builder
+  (`flow/clock_balance.tcl`, run 035): each gate branch moves up the buffers
+  above it or gets small delay cells ahead of it, toward the median
+  register's latency. On the same placed database the register latency's
+  spread at SS fell from 150.8 to 99.0 ps, its deviation from 30.1 to
+  12.2 ps, the registers on port paths came within 23.2 ps of the mean
+  (39.2), and the SRAMs within +2.8 to +55.3 ps (+16.1 to +91.0).
 
-Open: the clock tree's spread (150.8 ps at SS against 72.6 ps in release
-1.0, run 032), which costs 4,826 more hold cells; a routed and extracted
-trial with sign-off's power figure; revision 1's ECO on the gated base; the
-views; the release run.
+Open: the sign-off of the gated base (run 034's, or a rebuild from the clock
+stage with the balance step, which the stage's inputs now ask for); the
+branches that the balance step leaves late (a spread of 99.0 ps against
+release 1.0's 72.6 ps); revision 1's ECO on the gated base; the views; the
+release run.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
@@ -177,7 +190,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the clock tree's spread, a routed trial with sign-off's power, revision 1's ECO, the views and the release run are open |
+| Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; sign-off with its power figure, the late branches that the balance leaves, revision 1's ECO, the views and the release run are open |
 
 ## Tools
 
