@@ -1,12 +1,12 @@
-Clock balance after the tree builder: clock tree
-================================================
+Clock balance after the tree builder: clock tree and global route
+=================================================================
 
 Run 032's tree came out of the tree builder with its gate branches spread
 over 150.8 ps at SS. The clock stage's new balance step
 (``flow/clock_balance.tcl``, the specification's Clock gating: Clock tree)
 was tried on run 032's placed database (the netlist and placement that run
-034 repeats), in a build folder of its own, with the flow's ``do-cts`` at 4
-threads.
+034 repeats), in a build folder of its own, with the flow's ``do-cts`` and
+``do-5_1_grt`` at 4 threads.
 
 The step
 --------
@@ -77,10 +77,25 @@ timing``: within 5% of the period, 50 ps):
 Setup after the clock stage's repair is +0.1 ps (run 032) and 0.0 ps (run
 035), hold +20.0 ps in both.
 
+Global route
+------------
+
+The flow's ``do-5_1_grt`` on this tree, its repair lines (run 032's in
+brackets): 871,369 um of wire (875,298); setup repaired to +0.533 ps at a
+lane register (+0.233 ps at an engine gate's enable); hold repaired to
++16.452 ps, with 380 hold buffers (729), at a map register's scan input::
+
+   final |      59 |      56 |        3 |      0 |     0 |    -0.0% |    0.533 |        0.0 |        0.0 |      0 | u_lane\[1\].u_coder_lane.loop_next_lps\[2\]$_DFFE_PP_/D
+   final |       0 |     380 |            0 |    +0.2% |  16.452 |   0.000 | u_tree_coder.u_map.component[1].u_component.own_words[82]$_DFFE_PP_/SI
+
+Hold ends 3.5 ps short of the flow's 20 ps margin, still above zero. The
+stage's last incremental route and its overflow figure were still running
+at landing.
+
 What was not run
 ----------------
 
-Global route of this tree: a first try beside run 034's detailed route was
-stopped by the machine's memory guard during its pin access (run 034's router
-held 43 GB); the second was still running at landing. No detailed route,
-extraction or power report was run on this tree.
+A first global route beside run 034's detailed route was stopped by the
+machine's memory guard during its pin access (run 034's router held 43 GB);
+the figures above are from the second. No detailed route, extraction or
+power report was run on this tree.

@@ -372,10 +372,10 @@ cells where so marked.
      - n/a
      - n/a
    * - 035 clock stage with the balance step, on run 032's placed database
-     - clock tree; global route was running at landing
+     - global route's repair (its last incremental route was running at landing)
+     - +0.5
      - 0.0
-     - 0.0
-     - +20.0
+     - +16.5
      - n/a
      - not run
      - n/a

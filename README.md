@@ -88,7 +88,9 @@ Done so far:
   register's latency. On the same placed database the register latency's
   spread at SS fell from 150.8 to 99.0 ps, its deviation from 30.1 to
   12.2 ps, the registers on port paths came within 23.2 ps of the mean
-  (39.2), and the SRAMs within +2.8 to +55.3 ps (+16.1 to +91.0).
+  (39.2), and the SRAMs within +2.8 to +55.3 ps (+16.1 to +91.0). At
+  global route, repair left setup +0.5 ps and hold +16.5 ps with 380 hold
+  buffers (run 032: +0.2 ps, +20.0 ps, 729).
 
 Open: the sign-off of the gated base (run 034's, or a rebuild from the clock
 stage with the balance step, which the stage's inputs now ask for); the
