@@ -63,13 +63,21 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
 # The ECO repairs the routed and filled database and writes 5_route.odb, which the final stage reads.
-# Its extraction runs in a session of its own (see flow/eco.tcl).
+# Its extraction runs in a session of its own (see flow/eco.tcl). While a round leaves a violation
+# on its extraction and changed something, another round starts from its database, up to ECO_ROUNDS.
+ECO_ROUNDS ?= 3
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl
+	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl -- $(ECO_ROUNDS)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
+	rm -f $(RESULTS)/5_4_eco.status $(WORK)/logs/asap7/harbinger_enc/base/5_4_eco_round*.log
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  grep -q '^open:' $(RESULTS)/5_4_eco.status || break; \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_round$$round || exit 1; \
+	done
+	cat $(RESULTS)/5_4_eco.status
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS_ROUTE) do-5_route.sdc
 

@@ -9,6 +9,9 @@ export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_ROUNDS = 6
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_GUARD = 50
+# rounds after the first start from the round before and repair setup to this margin in ps
+export ECO_ROUND ?= 1
+export ECO_SETUP_MARGIN = 10
 # the changed nets' route (flow/eco_route.tcl, run 023): kept margin in um, access points a pin,
 # iterations a round, and rounds
 export ECO_ROUTE_MARGIN = 3

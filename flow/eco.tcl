@@ -4,14 +4,28 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
 
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The first round repairs the routed and filled database. A round after it starts from the
+# database and extraction that the round before wrote, because a net that the ECO reroutes comes
+# out slower than its estimate: on run 034 the first round's estimates gave setup +9.9 ps and
+# its extraction -4.8 ps. Later rounds repair setup to a margin, to cover that gap.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set input $::env(RESULTS_DIR)/5_3_fillcell
+  set suffix ""
+  set setup_margin 0
+} else {
+  set input $::env(RESULTS_DIR)/5_4_eco
+  set suffix _round$eco_round
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+read_db $input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # RCX drops the router's patches from the wires that it extracts, which leaves pins unreached for
 # the router, so the routed database is extracted in a session of its own and read here
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+set spef $input.spef
 define_process_corner -ext_model_index 0 X
 if {$::env(ECO_STEP) eq "extract"} {
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -52,10 +66,11 @@ proc slack {pin side} {
   return [expr {[string is double -strict $value] ? $value : 1e9}]
 }
 
+puts "eco: round $eco_round, from [file tail $input].odb, setup margin $setup_margin ps"
 figures before
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before$suffix.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-  >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+  >> $::env(REPORTS_DIR)/5_4_eco_before$suffix.rpt
 
 # scan_en and test_mode go free for the repair, as in the clock stage, so that hold repair covers
 # the shift paths too; the figures are taken with the SDC as it stands
@@ -169,10 +184,12 @@ if {$electrical > 0} {
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 
-# setup, then hold until it stops improving, then setup again where hold cells cost it
+# setup, then hold until it stops improving, then setup again where hold cells cost it. Buffer
+# removal stays off: on run 034's routed database it stopped the repair with GRT-0703 when it took
+# out a hold cell before an SRAM pin, and a hold cell removed for setup is a hold miss after.
 set margin $::env(ECO_HOLD_MARGIN)
-if {[worst_slack -max] < 0} {
-  log_cmd repair_timing -setup -skip_last_gasp -verbose
+if {[worst_slack -max] < $setup_margin} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -verbose
 }
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set worst [worst_slack -min]
@@ -182,8 +199,8 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   puts "eco: hold round $round, worst slack [format %.1f $worst] to [format %.1f [worst_slack -min]] ps"
   if {[worst_slack -min] <= $worst + 0.1 && [sta::total_negative_slack -min] <= $total + 0.1} break
 }
-if {[worst_slack -max] < 0} {
-  log_cmd repair_timing -setup -skip_last_gasp -verbose
+if {[worst_slack -max] < $setup_margin} {
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -verbose
 }
 
 # Endpoints that repair_timing leaves under the margin (RSZ-0064) get delay cells ahead of the
@@ -275,7 +292,7 @@ if {$added + $resized + $removed + $rerouted == 0} {
   puts "eco: nothing changed, the routing stands"
 } else {
   log_cmd global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco$suffix.rpt
 
   # Only the changed nets are routed, in a session where every other net is frozen (run 023):
   # a whole-die detailed route took about two hours and 40 GB for a few cells (runs 017 to 021).
@@ -289,7 +306,7 @@ if {$added + $resized + $removed + $rerouted == 0} {
   set eco_cells [dict keys $changed]
   source [file join [file dirname [info script]] eco_route.tcl]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas$suffix.log
 
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
@@ -304,12 +321,33 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(SDC_FILE)
 figures after
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_after$suffix.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
+  >> $::env(REPORTS_DIR)/5_4_eco_after$suffix.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
-puts "eco: $summary, $markers router markers, [expr {[clock seconds] - $start}] s"
+  >> $::env(REPORTS_DIR)/5_4_eco_after$suffix.rpt
+puts "eco: round $eco_round, $summary, $markers router markers, [expr {[clock seconds] - $start}] s"
 if {$markers > 0} {
   error "eco: $markers router markers in $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
 }
+
+# the make recipe runs another round while this file says open
+set open {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if {[worst_slack -$side -scene $corner] < 0} {
+      lappend open "$side $corner [format %.1f [worst_slack -$side -scene $corner]] ps"
+    }
+  }
+  foreach check {max_slew max_capacitance} {
+    if {[violators -$check $corner] > 0} {
+      lappend open "$check $corner"
+    }
+  }
+}
+# a round that changed nothing ends the rounds, as another would change nothing either
+set state [expr {$added + $resized + $removed + $rerouted == 0 ? "stuck" : "open"}]
+set channel [open $::env(RESULTS_DIR)/5_4_eco.status w]
+puts $channel [expr {[llength $open] ? "$state: [join $open {, }]" : "clean"}]
+close $channel
+puts "eco: round $eco_round leaves [expr {[llength $open] ? [join $open {, }] : {no violation}}]"

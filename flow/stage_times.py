@@ -20,7 +20,8 @@ BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
 BASE_LOGS = os.path.join(BUILD, "orfs/logs/asap7/harbinger_enc/base")
 ZT_LOGS = os.path.join(BUILD, "zt/orfs/logs/asap7/harbinger_enc/base")
 
-# stage, [(log folder, log name)], in the order make runs them
+# stage, [(log folder, log name)], in the order make runs them; a name ending in ? is a step that
+# runs only when the step before it asks for it (a further ECO round)
 BASE = [
     ("synthesis", ["1_1_yosys_canonicalize", "1_2_yosys", "1_synth"]),
     ("floorplan", ["2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell",
@@ -30,7 +31,7 @@ BASE = [
     ("clock tree", ["4_1_cts"]),
     ("global route", ["5_1_grt"]),
     ("detailed route and fill", ["5_2_route", "5_3_fillcell"]),
-    ("ECO", ["5_4_eco_extract", "5_4_eco"]),
+    ("ECO", ["5_4_eco_extract", "5_4_eco", "5_4_eco_round2?", "5_4_eco_round3?"]),
     ("final", ["6_1_fill", "6_report", "6_1_merge"]),
 ]
 
@@ -70,6 +71,10 @@ def stage_rows(folder, stages, previous_end):
         seconds = 0.0
         peaks = []
         for name in names:
+            if name.endswith("?"):
+                name = name[:-1]
+                if not os.path.exists(os.path.join(folder, name + ".log")):
+                    continue
             end, elapsed, peak = read_log(folder, name)
             if elapsed is None:
                 if previous_end is None or end < previous_end:
