@@ -363,16 +363,16 @@ cells where so marked.
      - n/a
      - n/a
    * - 034 gated netlist of run 032 to detailed route, in the project's build folder
-     - detailed route; the ECO stage, final stage and sign-off were running at landing
-     - +0.2 (global route)
+     - ECO stage on a copy, in two rounds (commit ``6069ef3``); final stage and sign-off not run
+     - +10.1 (SS, ECO stage)
      - 0.0
-     - +20.0 (global route)
+     - +5.4 (FF, ECO stage)
      - 0
      - 0 router violations
      - n/a
      - n/a
    * - 035 clock stage with the balance step, on run 032's placed database
-     - global route's repair (its last incremental route was running at landing)
+     - global route's repair (the trial's last incremental route was stopped; run 036 repeats the stage to the figure)
      - +0.5
      - 0.0
      - +16.5

@@ -79,9 +79,14 @@ Done so far:
   it and rejected both broken copies (run 031).
 - The gated netlist through detailed route in the project's build folder
   (run 034, the tree builder's own balance): no router violation left, 654,621
-  um of wire (707,139 in release 1.0), 45.5 GB at the router's peak. Its
-  repair on the routed database, final stage and sign-off were still running
-  when this was written.
+  um of wire (707,139 in release 1.0), 45.5 GB at the router's peak. The
+  ECO stage stopped on it with `GRT-0703` when the setup repair took out a
+  hold cell before an SRAM pin. The stage now repairs setup without buffer
+  removal, and runs further rounds from the round before while its
+  extraction leaves a violation (commit `6069ef3`): on a copy of run 034's
+  routed database, round 1 ended at setup -4.8 ps and round 2 at +10.1 ps,
+  hold +5.4 ps, with no router marker. Run 034's final stage and sign-off
+  were not run.
 - A balance step in the clock stage after the tree builder
   (`flow/clock_balance.tcl`, run 035): each gate branch moves up the buffers
   above it or gets small delay cells ahead of it, toward the median
