@@ -101,7 +101,7 @@ $(ZT_ECO_STAMPS)/eco: $(ZT_RESULTS)/1_2_yosys.v FORCE
 $(ZT_ECO_RESULTS)/5_route.odb: $(ZT_ECO_STAMPS)/eco
 	rm -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
 	# the clock tree is frozen, so every flip-flop must keep its clock gate
-	python3 eco/zt_gates.py $(RESULTS)/1_2_yosys.v $(ZT_RESULTS)/1_2_yosys.v
+	python3 eco/zt_gates.py $(RESULTS)/1_2_yosys.v $(ZT_RESULTS)/1_2_yosys.v $(ZT)/eco
 	$(ZT_ORFS_ECO) run RUN_SCRIPT=eco/zt_eco.tcl RUN_LOG_NAME_STEM=5_4_zt_eco \
 	  ZT_BASE_ODB=$(RESULTS)/$(ZT_BASE_STAGE).odb ZT_SYNTH=$(ZT_RESULTS)/1_2_yosys.v \
 	  ZT_CORRECTION=eco/member_correction.v ZT_PLAN_DIR=$(ZT_ECO_WORK)/plan ZT_MAX_ADDED=$(ZT_MAX_ADDED)
@@ -128,7 +128,7 @@ zt-check-bad: $(ZT_RESULTS)/1_2_yosys.v
 	test -f $(ZT_ECO_WORK)/plan/base.v
 	mkdir -p $(ZT_BAD)
 	python3 tests/cases/gate_reset_closed_gate.py $(ZT_RESULTS)/1_2_yosys.v $(ZT_BAD)/moved_clock.v
-	if python3 eco/zt_gates.py $(RESULTS)/1_2_yosys.v $(ZT_BAD)/moved_clock.v; then \
+	if python3 eco/zt_gates.py $(RESULTS)/1_2_yosys.v $(ZT_BAD)/moved_clock.v $(ZT)/eco; then \
 	  echo "zt_gates.py passed a flip-flop moved to another clock gate" >&2; exit 1; fi
 	sed 's/assign raw_ones = zero ? 4.d0 : raw_length0;/assign raw_ones = raw_length0;/' eco/member_correction.v \
 	  > $(ZT_BAD)/member_correction.v
