@@ -668,6 +668,15 @@ requirements, the specification and the plan gave R47 to R58.
        gated group, since the clock tree is frozen.
      - minor
      - Revision 1 changes only the member codes, whose registers keep their
-       enables. The ECO compares the gate groups of the two synthesized
-       netlists before it patches.
-     - Revision 1's ECO on release 1.1's base revision (open).
+       enables in the data path: synthesis keeps their 41 flip-flops out of
+       the register gates (specification, Register gates). The ECO compares
+       the gate groups of the two synthesized netlists before it patches,
+       pairing the flip-flops that synthesis leaves unnamed by their next
+       state, as the ECO's planner does.
+     - Run 036: on run 034's base, where those flip-flops had been gated, the
+       planner stopped ("the member-code registers never or always load")
+       and the name-only gate comparison reported the 18 unnamed pairs as 36
+       differences; with both changes, the comparison passes, the
+       moved-clock netlist still fails it, and the planner's edit of the new
+       base netlist matches revision 1. Revision 1's ECO on a routed release
+       1.1 base is open.

@@ -464,6 +464,16 @@ one of the 331 register gates (7,925 of them behind an engine gate as well),
 4,443 behind an engine gate alone, and 1,647 on the free clock. The 1,429
 flip-flops of the 323 groups under eight keep their multiplexers.
 
+The binarizer's five member-code registers (``item2_model_count``,
+``item2_bins``, ``item2_raw_length2``, ``item2_raw_ones`` and
+``item2_length_unary23``, 41 flip-flops) are kept out of the register gates
+and keep their load multiplexers. Revision 1's ECO rewrites their data cones
+on the routed base revision, whose clock tree is frozen, and its planner
+finds their load condition in the data path; behind a gate of synthesis the
+load would sit in the clock tree, out of the ECO's reach. Synthesis stops if
+it does not find all 41 with an enable. Their group's other flip-flops stay
+gated, and the design keeps 331 register gates.
+
 SRAM gates
 ~~~~~~~~~~
 

@@ -7,6 +7,23 @@ proc dfflibmap {args} {
   # and so gets no gate.
   yosys dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_DFF_N_} 01
 
+  # The binarizer's member-code registers keep their load enable in the data path. Revision 1's
+  # ECO rewrites their data cones on the routed base revision, and its planner reads their load
+  # condition there; a gate of synthesis would move it into the frozen clock tree (run 034's trial
+  # of revision 1: "the member-code registers never or always load").
+  # The flip-flops carry their register's name already (u_binarizer.item2_bins[4]$_DFFE_PP_); a ?
+  # stands for the bracket, which a select pattern reads as a set of characters.
+  yosys select -set member_flops \
+    {c:u_binarizer.item2_model_count?*} {c:u_binarizer.item2_bins?*} {%u} \
+    {c:u_binarizer.item2_raw_length2?*} {%u} {c:u_binarizer.item2_raw_ones?*} {%u} \
+    {c:u_binarizer.item2_length_unary23?*} {%u} {t:$_DFFE_PP_} {%i}
+  set kept [llength [split [string trim [tee -q -s result.string select -list @member_flops]] "\n"]]
+  if {$kept != 41} {
+    error "synth: $kept flip-flops with an enable in the binarizer's five member-code registers, not 41"
+  }
+  yosys dffunmap -ce-only @member_flops
+  puts "clock gates: $kept member-code flip-flops of the binarizer keep their enable in the data path"
+
   set before [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L]
   yosys clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
   set after [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L]
