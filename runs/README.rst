@@ -380,6 +380,15 @@ cells where so marked.
      - not run
      - n/a
      - 131,385
+   * - 036 run 034's netlist from the clock stage with the balance step; run 034's repaired copy through sign-off beside it
+     - detailed route, stopped in its second optimization iteration; run 034's sign-off stopped after LVS; both lost with the machine
+     - +0.5 (global route)
+     - 0.0
+     - +16.5 (global route)
+     - 0
+     - not finished
+     - n/a
+     - n/a
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
