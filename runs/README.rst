@@ -389,6 +389,15 @@ cells where so marked.
      - not finished
      - n/a
      - n/a
+   * - 037 gated design, both revisions from an empty build folder in a clean clone of ``922cf45``, with their sign-off (``--record``)
+     - sign-off, ``SIGNOFF FAIL``: base 26 passed, clocks failed (port skew, clock slew at TT); revision 1 also setup; power 63.99 and 64.35 mW
+     - +3.9 (SS, sign-off; revision 1: -81.2)
+     - 0.0 (revision 1: -309.7)
+     - +5.1 (FF, sign-off)
+     - 0
+     - pass, 0 router markers
+     - 18,013 (revision 1: 18,020)
+     - 123,238 (revision 1: 123,321)
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

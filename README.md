@@ -97,11 +97,31 @@ Done so far:
   global route, repair left setup +0.5 ps and hold +16.5 ps with 380 hold
   buffers (run 032: +0.2 ps, +20.0 ps, 729).
 
-Open: the sign-off of the gated base (run 034's, or a rebuild from the clock
-stage with the balance step, which the stage's inputs now ask for); the
-branches that the balance step leaves late (a spread of 99.0 ps against
-release 1.0's 72.6 ps); revision 1's ECO on the gated base; the views; the
-release run.
+- Revision 1's ECO on the gated base (run 036): its planner found no load
+  condition for the binarizer's member-code registers, which synthesis had
+  put behind a register gate. Synthesis now keeps those 41 flip-flops out of
+  the register gates (commit `30436b7`), and `eco/zt_gates.py` pairs the
+  flip-flops that synthesis leaves unnamed (commit `9b97118`). On the new
+  netlists the planner adds 136 cells and removes 53, and its edit matches
+  revision 1.
+
+- Both gated revisions from an empty build folder through sign-off (run
+  037, a clean clone of `922cf45`): 63.99 mW on the workload run for the
+  base revision and 64.35 mW for revision 1 (release 1.0: 100.23 and
+  100.56), setup +3.9 ps and hold +5.1 ps, IR drop 1.23% on VDD, 0 router
+  markers, DRC and LVS passing, both own-check sets passing, and revision 1's
+  ECO at 136 added cells and 0 moved. Both runs end `SIGNOFF FAIL` on three
+  items, listed in `signoff/pending`: the pixel port's 72 skid registers
+  69.6 ps from the clock's mean (limit 50), on a register gate below eight
+  of the tree builder's delay buffers that the balance step cannot reach;
+  clock-pin slew at TT of 64.1 ps (limit 60) at nine flip-flops of one
+  `lift_l25` engine; and revision 1's setup, -81.2 ps on six member-code
+  endpoints whose launching register sits on the same late branch.
+
+Open: the three items above, then a recorded sign-off of both revisions
+(`runs/signoff.csv` still holds release 1.0's figures), the views of
+revision 1, and the release run. At run 037's stage times (3 h 14 min for
+both revisions) a release run with its views fits one session.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
@@ -197,7 +217,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; sign-off with its power figure, the late branches that the balance leaves, revision 1's ECO, the views and the release run are open |
+| Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
 ## Tools
 
