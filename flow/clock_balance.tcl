@@ -10,6 +10,9 @@
 #     one whose arrival comes nearest to what the branch needs, if that net's driver lies within
 #     the reach of the pin and the net has taken fewer than added_limit moved pins; buffers left
 #     without a load go;
+#   - a late branch with no such net in reach gets one small buffer beside its pin, fed from the
+#     net up the tree that suits it best however far away (run 037: the pixel port's skid
+#     registers stayed 70 ps late below eight of the tree builder's delay buffers 61 um away);
 #   - a branch that comes early gets small buffers ahead of its pin, a few ps each.
 # A branch is what one point clocks: a clock gate's clock pin, or the input of the buffer that
 # drives one of the tree builder's register trees (the net CLOCK_regs). An SRAM gate is a branch
@@ -201,6 +204,44 @@ proc balance::higher_net {point shift} {
   return $best
 }
 
+# For a late point with no nearer net in reach: the net up the buffers above it whose arrival,
+# with one delay cell after it, comes nearest to what the point needs, if that is nearer than
+# the point is now; or "".
+proc balance::feed_net {point shift} {
+  variable added_limit
+  variable added
+  variable tolerance
+  variable cell_delay
+  set now [arrival $point]
+  if {$now eq ""} { return "" }
+  set wanted [expr {$now + $shift}]
+  set best ""
+  set best_error [expr {abs($shift)}]
+  set net [$point getNet]
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} break
+    set input [$inst getFirstInput]
+    set net [$input getNet]
+    set seconds [arrival $input]
+    if {$seconds eq ""} break
+    set fed [expr {$seconds + $cell_delay}]
+    set count [expr {[info exists added([$net getName])] ? $added([$net getName]) : 0}]
+    if {[$net getFirstOutput] ne "NULL" && $count < $added_limit
+        && abs($fed - $wanted) < $best_error - $tolerance / 2} {
+      set best $net
+      set best_error [expr {abs($fed - $wanted)}]
+    }
+    if {$fed < $wanted - 2 * $tolerance} break
+  }
+  if {$best ne ""} {
+    incr added([$best getName])
+  }
+  return $best
+}
+
 # puts count delay cells ahead of the point's pin
 proc balance::delay {point count} {
   variable delay_cell
@@ -259,6 +300,7 @@ proc balance::run {} {
   variable inserted
   variable removed
   array unset added
+  set feeds_made 0
   foreach clock [sta::all_clocks] {
     if {![$clock is_virtual]} { sta::set_propagated_clock $clock }
   }
@@ -277,10 +319,12 @@ proc balance::run {} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set late 0
     set early 0
+    set fed 0
     set stuck 0
     # every arrival is read before the first change of the pass
     set moves {}
     set delays {}
+    set feeds {}
     dict for {point values} $branches {
       set branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       set shift [expr {$target - $branch}]
@@ -289,7 +333,12 @@ proc balance::run {} {
         if {$net ne ""} {
           lappend moves $point $net
         } else {
-          incr stuck
+          set net [feed_net $point $shift]
+          if {$net ne ""} {
+            lappend feeds $point $net
+          } else {
+            incr stuck
+          }
         }
       } elseif {$shift > $tolerance} {
         lappend delays $point [expr {max(1, int(round($shift / $cell_delay)))}]
@@ -300,6 +349,17 @@ proc balance::run {} {
       delay $point $count
       incr early
     }
+    # a fed point gets one delay cell beside it, whose input then moves to the net up the tree,
+    # so that the long wire is driven by the tree's buffer and not by the cell
+    foreach {point net} $feeds {
+      delay $point 1
+      set cell [[[$point getNet] getFirstOutput] getInst]
+      set input [$cell getFirstInput]
+      $input disconnect
+      $input connect $net
+      incr fed
+      incr feeds_made
+    }
     foreach {point net} $moves {
       $point disconnect
       $point connect $net
@@ -308,10 +368,10 @@ proc balance::run {} {
     }
     remove_unloaded
     lassign [measure] branches all macros
-    summary "pass $pass, $late branches moved up, $early delayed, $stuck late without a nearer net" $all $macros
-    if {$late + $early == 0} break
+    summary "pass $pass, $late branches moved up, $fed fed from further up, $early delayed, $stuck late without a nearer net" $all $macros
+    if {$late + $fed + $early == 0} break
   }
-  puts "clock balance: $moved moves up the tree, $inserted delay cells ($balance::delay_cell), $removed tree buffers removed"
+  puts "clock balance: $moved moves up the tree, $feeds_made fed from further up, $inserted delay cells ($balance::delay_cell), $removed tree buffers removed"
 }
 
 # with BALANCE_DIAG set, a probe loads the procedures alone to time a database's branches
