@@ -9,6 +9,8 @@ export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_ROUNDS = 6
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_GUARD = 50
+# register clock pins over this slew at SS, in ps, move to a nearer leaf (sign-off: 60 at TT)
+export ECO_CLOCK_SLEW = 55
 # rounds after the first start from the round before and repair setup to this margin in ps
 export ECO_ROUND ?= 1
 export ECO_SETUP_MARGIN = 10

@@ -174,6 +174,91 @@ foreach name $slew_nets {
   puts "eco: $name, [llength $loads] loads over the slew limit, split into $groups"
 }
 
+# Sign-off holds every register clock pin to 60 ps at TT, which the repairs do not judge. Run 037
+# ended at 64.1 ps at TT (66.6 at SS) on flip-flops 46 um from their leaf buffer. A register pin
+# over ECO_CLOCK_SLEW at SS moves to the leaf net of the same parent whose buffer is nearest,
+# which keeps its gate and about its latency, or else to a copy of its own leaf buffer.
+proc db_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc db_distance {a b} {
+  lassign [db_center $a] x1 y1
+  lassign [db_center $b] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / $::dbu}]
+}
+set clock_moves 0
+set clock_stuck 0
+set clock_far {}
+array set clock_taken {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_name [[$pin instance] liberty_cell]]
+  if {![string match SDF* $cell] && ![string match DFF* $cell]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [[$iterm getNet] getFirstOutput]
+  set parent [[[$leaf getInst] getFirstInput] getNet]
+  set best ""
+  set best_distance [expr {[db_distance $leaf $iterm] - 5.0}]
+  foreach other [$parent getITerms] {
+    if {![$other isInputSignal]} continue
+    set sibling [[$other getInst] getFirstOutput]
+    if {$sibling eq "NULL" || $sibling eq $leaf || ![regexp {^BUF} [[[$other getInst] getMaster] getName]]} continue
+    set name [[$sibling getNet] getName]
+    if {[info exists clock_taken($name)] && $clock_taken($name) >= 4} continue
+    set distance [db_distance $sibling $iterm]
+    if {$distance < $best_distance} {
+      set best $sibling
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    dict lappend clock_far [[$iterm getNet] getName] $iterm
+    incr clock_stuck
+    continue
+  }
+  set net [$best getNet]
+  $iterm disconnect
+  $iterm connect $net
+  incr clock_taken([$net getName])
+  incr clock_moves
+  puts "eco: clock pin [get_full_name $pin] at [format %.1f $slew] ps moves to [$net getName], [format %.1f $best_distance] um from its buffer"
+}
+
+# The pins of a leaf with no nearer sibling get a copy of their leaf buffer at their centre, fed
+# from the same parent net, so that they keep the leaf's depth.
+set clock_leaves 0
+dict for {name iterms} $clock_far {
+  set leaf [[$block findNet $name] getFirstOutput]
+  set parent [[[$leaf getInst] getFirstInput] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [db_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set master [[$leaf getInst] getMaster]
+  set copy [odb::dbInst_create $block $master eco_clock_leaf_$clock_leaves]
+  set net [odb::dbNet_create $block eco_clock_leaf_net_$clock_leaves]
+  $net setSigType CLOCK
+  set input [[[[$leaf getInst] getFirstInput] getMTerm] getName]
+  set output [[$leaf getMTerm] getName]
+  [$copy findITerm $input] connect $parent
+  [$copy findITerm $output] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {int($sum_x / [llength $iterms] - [$master getWidth] / 2)}] \
+    [expr {int($sum_y / [llength $iterms] - [$master getHeight] / 2)}]
+  $copy setPlacementStatus PLACED
+  puts "eco: [llength $iterms] clock pins of $name get leaf buffer [$copy getName] on [$parent getName]"
+  incr clock_leaves
+}
+puts "eco: $clock_moves register clock pins moved to a nearer leaf, $clock_stuck to $clock_leaves new leaf buffers"
+
 # Slew and capacitance on estimates, only where the extraction found a violator. On a clean
 # extraction the estimates still flagged four nets of run 021 and added seven buffers.
 set electrical 0

@@ -118,6 +118,16 @@ Done so far:
   `lift_l25` engine; and revision 1's setup, -81.2 ps on six member-code
   endpoints whose launching register sits on the same late branch.
 
+- Fixes of the first two items, tried on run 037's databases (run 038):
+  the balance step now feeds a late branch that has no net in reach from
+  further up the tree through one delay cell beside its pin (commit
+  `36f4bdb`), which brings the skid registers from 68.7 ps to 11.4 ps after
+  the mean at the clock stage; and the ECO stage moves register clock pins
+  over 55 ps at SS to a nearer leaf or to a copy of their leaf buffer. The
+  rebuild of the project's build folder with the feed passed global route
+  (setup +2.2 ps, hold +20.0 ps, no overflow); its detailed route was
+  killed for memory when a trial ran beside it.
+
 Open: the three items above, then a recorded sign-off of both revisions
 (`runs/signoff.csv` still holds release 1.0's figures), the views of
 revision 1, and the release run. At run 037's stage times (3 h 14 min for
