@@ -81,7 +81,24 @@ On a copy of run 037's routed database, the ECO stage's first round with
 the sibling move alone moved 11 pins and left 12 without a nearer leaf, the
 six worst among them (``extra_data[29]`` to ``[34]``, 64.5 to 66.6 ps at
 SS); it rerouted 18 nets with 0 router markers and left setup +3.9 ps and
-hold +5.1 ps, as before. The run with the leaf copies is recorded below.
+hold +5.1 ps, as before. With the leaf copies (commit ``5ca22bd``), at 8
+threads with CI beside it:
+
+.. code-block:: text
+
+   eco: 2 clock pins of clknet_2_1__leaf__092978_ get leaf buffer eco_clock_leaf_0 on clknet_0__092978_
+   eco: 3 clock pins of clknet_2_1__leaf__093086_ get leaf buffer eco_clock_leaf_1 on clknet_0__093086_
+   eco: 7 clock pins of clknet_3_0_0__093082_ get leaf buffer eco_clock_leaf_2 on clknet_0__093082_
+   eco: 11 register clock pins moved to a nearer leaf, 12 to 3 new leaf buffers
+   eco route: round 1, 25 nets, 6 router markers, 401 s
+   eco route: eco_clock_leaf_0 moved to 149472 138240 from a blocked pin
+   eco route: eco_clock_leaf_2 moved to 144828 142290 from a blocked pin
+   eco route: 0 router markers after round 2, 586 s
+   eco after, fast: setup 258.0 ps, tns 0.0 ps, hold 1.1 ps, tns 0.0 ps, 0 slew and 0 capacitance violators
+
+Setup stayed at +3.9 ps at SS; hold at FF fell from +5.1 to +1.1 ps. The
+clock pins' slew after the change was not measured: neither the TT probe
+nor sign-off was run on this database.
 
 Revision 1's setup
 ------------------
