@@ -42,8 +42,6 @@ module harbinger_enc #(
   wire core_reset;
   wire ring_reset;
   wire core_in_reset_sync;
-  wire ring_reset_level;
-  wire ring_in_reset_sync;
   wire command_toggle;
   wire command_toggle_sync;
   wire [39:0] command_data;
@@ -67,14 +65,6 @@ module harbinger_enc #(
     .clk(ring_clk),
     .data_in(core_reset),
     .data_out(core_in_reset_sync)
-  );
-
-  // the ring level comes from the ring node, one ring cycle behind the ring
-  // reset and one cycle longer, so that it covers the command toggle's reset
-  sync_bit u_ring_level_sync (
-    .clk(core_clk),
-    .data_in(ring_reset_level),
-    .data_out(ring_in_reset_sync)
   );
 
   sync_bit u_command_sync (
@@ -107,8 +97,7 @@ module harbinger_enc #(
     .command_toggle(command_toggle),
     .command_data(command_data),
     .response_toggle_sync(response_toggle_sync),
-    .response_data(response_data),
-    .reset_level(ring_reset_level)
+    .response_data(response_data)
   );
 
   regs #(
@@ -117,7 +106,6 @@ module harbinger_enc #(
   ) u_regs (
     .clk(core_clk),
     .reset(core_reset),
-    .ring_in_reset_sync(ring_in_reset_sync),
     .command_toggle_sync(command_toggle_sync),
     .command_data(command_data),
     .response_toggle(response_toggle),

@@ -71,8 +71,12 @@ module pix_if (
   wire line_error = early_end | (column_end & ~pix_eol);
   wire frame_error = pix_eof & ~row_end;
 
+  // a frame takes its height with its first pixel, which can come in the
+  // first idle cycle after the previous frame's flush
+  wire [11:0] frame_height = (state == IDLE) ? stripe_rows : rows;
+
   wire [35:0] pushed_data = generate_state ? 36'd0 : pix_data;
-  wire [72:0] pushed_sample = {pushed_data, column, row, rows, first_stripe, state == FLUSH, state == TOKEN};
+  wire [72:0] pushed_sample = {pushed_data, column, row, frame_height, first_stripe, state == FLUSH, state == TOKEN};
 
   // sequencing
   always @(*) begin
@@ -142,7 +146,7 @@ module pix_if (
       frame_pulse <= port_push & frame_error;
 
       // frame configuration is taken while no frame is open
-      if ((state == IDLE) & ~port_push) begin
+      if (state == IDLE) begin
         rows <= stripe_rows;
         row_last <= stripe_rows - 12'd1;
       end

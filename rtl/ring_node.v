@@ -9,8 +9,7 @@ module ring_node (
   output command_toggle,
   output [39:0] command_data,
   input response_toggle_sync,
-  input [33:0] response_data,
-  output reset_level
+  input [33:0] response_data
 );
 
   localparam IDLE = 3'd0;
@@ -26,14 +25,14 @@ module ring_node (
   reg [2:0] send_count;
   reg [47:0] packet;
   reg toggle;
-  reg reset_delayed;
+  reg [39:0] command;
   reg [7:0] out_data;
   reg out_valid;
 
   wire [7:0] header = packet[7:0];
   wire for_this_node = ~header[7] & (header[6:0] == 7'd0);
-  wire core_free = ~core_in_reset_sync & (response_toggle_sync == toggle);
   wire response_seen = response_toggle_sync == toggle;
+  wire core_free = ~core_in_reset_sync & response_seen;
   wire last_byte = receive_count == 3'd5;
 
   // byte framing
@@ -49,7 +48,6 @@ module ring_node (
   end
 
   // packet store, forwarding and response
-  // the packet register has no reset because state tracks its contents
   always @(posedge ring_clk) begin
     if (ring_reset) begin
       state <= IDLE;
@@ -90,13 +88,12 @@ module ring_node (
           end
         end
 
+        // a core reset is answered through the response too, so the
+        // status always tells whether the command ran
         PENDING: begin
           if (response_seen) begin
             packet[7:0] <= {6'b100000, response_data[33:32]};
             packet[47:16] <= response_data[31:0];
-            state <= SEND;
-          end else if (core_in_reset_sync) begin
-            packet[7:0] <= {6'b100000, STATUS_NOT_READY};
             state <= SEND;
           end
         end
@@ -120,24 +117,21 @@ module ring_node (
     end
   end
 
-  // command toggle
-  // the toggle flips a cycle after the last byte, so the command is held a
-  // full ring cycle before the core can see it. Reset clears the toggle only
-  // from its second cycle on, while reset_level is high at the core, so the
-  // core follows the change without acting on it.
+  // command handover
+  // The command word has its own register, so the node can pass packets while
+  // the core may still read it. Neither reset touches the toggle: the core's
+  // toggle follows it in every core reset cycle, and a ring reset then leaves
+  // nothing for the core to act on. The packet register has no reset either,
+  // because state tracks its contents.
   always @(posedge ring_clk) begin
-    reset_delayed <= ring_reset;
-    if (ring_reset) begin
-      if (reset_delayed)
-        toggle <= 1'b0;
-    end else if ((state == DECIDE) & for_this_node & core_free) begin
+    if (~ring_reset & (state == DECIDE) & for_this_node & core_free) begin
       toggle <= ~toggle;
+      command <= {packet[15:8], packet[47:16]};
     end
   end
 
   assign command_toggle = toggle;
-  assign command_data = {packet[15:8], packet[47:16]};
-  assign reset_level = reset_delayed;
+  assign command_data = command;
   assign ring_out_data = out_data;
   assign ring_out_valid = out_valid;
 

@@ -50,14 +50,14 @@ reason = "command and response toggles, each through a two-flop sync_bit in the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage2", "u_ring_node.reset_delayed"]
-reason = "each domain's reset crosses to the other as a level through a two-flop sync_bit"
+from = ["u_core_reset_sync.stage2"]
+reason = "the core's reset crosses to the ring node as a level through a two-flop sync_bit; a ring reset touches neither toggle and does not cross"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.packet"]
+from = ["u_ring_node.command"]
 to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response"]
-reason = "the command word is held while its toggle crosses, and the registers act only on the synchronized toggle"
+reason = "the command word has its own register, loaded only with a toggle change and held until the core's toggle has come back, and the registers act only on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

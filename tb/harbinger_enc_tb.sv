@@ -574,8 +574,28 @@ module harbinger_enc_tb;
       return;
     if (reply[7:0] != header || reply[15:8] != request[15:8])
       fail($sformatf("%s of register %h: expected header %h byte1 %h, got %s", write ? "write" : "read", address, header, request[15:8], packet_text(reply)));
-    else if (header == 8'h80 && write && value != data)
-      fail($sformatf("write of register %h: reply data %h, written %h", address, value, data));
+    else if (header == 8'h80 && write)
+      write_reply_check(address, data, value);
+  endtask
+
+  // a write is answered with the register value after the access. Where the data alone does not
+  // give it, the register is read back at once; busy may change in between, so STATUS is
+  // compared on its error bits.
+  task automatic write_reply_check(input logic [6:0] address, input logic [31:0] data, input logic [31:0] value);
+    logic [31:0] after;
+    logic [31:0] mask;
+
+    if (address == ADDRESS_ID)
+      after = ID_VALUE;
+    else if (address == ADDRESS_INFO)
+      after = {24'h0, 4'(REVISION), 4'(LANES)};
+    else if (address == ADDRESS_CONFIG && data[11:0] != 12'd0 && data[5:0] == 6'd0)
+      after = {20'h0, data[11:0]};
+    else
+      register_access(1'b0, address, 32'h0, 8'h80, after);
+    mask = address == ADDRESS_STATUS ? 32'h0000_0007 : 32'hFFFF_FFFF;
+    if (!failed && (value & mask) != (after & mask))
+      fail($sformatf("write of %h to register %h: reply data %h, the register holds %h", data, address, value, after));
   endtask
 
   task automatic register_expect(input logic [6:0] address, input logic [31:0] expected, input logic [31:0] mask);
@@ -711,7 +731,8 @@ module harbinger_enc_tb;
     ring_receive(packets_before, request, reply);
     ring_lock = 1'b0;
     header = reply[7:0];
-    if (!failed && (reply[47:8] != request[47:8] || (header != 8'h80 && header != 8'h81)))
+    if (!failed && (reply[15:8] != request[15:8] || (header != 8'h80 && header != 8'h81) ||
+                    (header == 8'h80 && reply[47:16] != 32'd64) || (header == 8'h81 && reply[47:16] != request[47:16])))
       fail($sformatf("write sent %0d cycles before a core reset ends answered %s", delay, packet_text(reply)));
     wait_ring(20);
     register_access(1'b0, ADDRESS_STATUS, 32'h0, 8'h80, value);
