@@ -20,7 +20,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad gate-reset scan-shift early placed-checks bench activity power-report ci signoff signoff-base zt-own-checks drt-memory-probe FORCE
+.PHONY: standin own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad gate-reset scan-shift early placed-checks bench activity power-report ci signoff signoff-base zt-own-checks drt-memory-probe FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -244,7 +244,15 @@ signoff: final zt-cases
 	else echo "revision 1's final stage or own checks FAILED ($(ZT)/own_checks.log)"; verdict=1; fi; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
 	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
+	$(SUBMAKE) --no-print-directory standin || verdict=1; \
 	exit $$verdict
+
+# The checks that rest on the testbench, with g++ given -fpermissive (checks/standin.sh): they
+# stand in for sign-off's own, whose bench build stops on the locked testbench (signoff/pending).
+STANDIN_CHECKS = bench coverage mutants gatesim power ir goals
+standin: final zt-final zt-cases
+	STANDIN_JOBS=$(NUM_CORES) checks/standin.sh signoff/harbinger_enc.toml build/signoff/standin-base $(STANDIN_CHECKS)
+	STANDIN_JOBS=$(NUM_CORES) checks/standin.sh signoff/harbinger_enc_zt.toml build/signoff/standin-zt $(STANDIN_CHECKS)
 
 # the base revision alone
 signoff-base: final
