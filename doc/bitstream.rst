@@ -65,11 +65,11 @@ consecutive records of one component, 85 except for the last segments of a
 frame. The three components' segments of one buffer come in the order Y, Cb,
 Cr. Within a segment the records are coded from the last produced to the
 first. Record k of the segment in that order (k from 0) goes to lane
-k mod LANES, and all raw bits of the segment, in record order, form the raw
-stream. Every context restarts at state 0 with MPS 0 at the start of a
-segment, and every lane's coder restarts there and is terminated at the end of
-the segment, so each segment decodes on its own once its parents' MQDs are
-known.
+k mod LANES, and all raw bits of the segment, in the same order (from the
+last produced record to the first), form the raw stream. Every context
+restarts at state 0 with MPS 0 at the start of a segment, and every lane's
+coder restarts there and is terminated at the end of the segment, so each
+segment decodes on its own once its parents' MQDs are known.
 
 Arithmetic coder
 ----------------
@@ -164,7 +164,7 @@ Words
      - never sent
    * - 0xF
      - frame trailer
-     - [59:40] rows coded, padding included, [39:36] revision, [35:32] LANES, [31] line error, [30] frame error, [29:18] ``STRIPE_ROWS``
+     - [59:40] rows coded, padding included, [39:36] revision, [35:32] LANES, [31] line error and [30] frame error of this frame (not the sticky bits of ``STATUS``), [29:18] ``STRIPE_ROWS``
 
 Unused payload bits are 0. Only the last side chunk of a frame and the frame
 trailer can have unused bits. A lane or raw stream that writes fewer than 60 bits

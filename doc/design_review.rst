@@ -69,11 +69,19 @@ requirements, the specification and the plan gave R47 to R58.
        makes the core run an all-zero command; a command sent during core
        reset runs after it.
      - serious
-     - Each side's reset crosses as a synchronized level; the other side
-       follows the toggles and acts on none; the ring node answers not-ready
-       while the core is in reset.
+     - The core reset crosses to the ring node as a synchronized level, and
+       the core in reset follows the command toggle, acts on nothing and
+       answers not-ready. Neither reset changes a toggle, so a ring reset
+       leaves the core nothing to act on. The ring node keeps the command in
+       its own register until the core's toggle comes back and waits for
+       that toggle in every case, so status 1 means not executed and status
+       0 executed once.
      - Testbench runs ``core_reset`` and ``ring_reset``, each with a ring
-       access and a pixel in the first cycle after the reset ends.
+       access and a pixel in the first cycle after the reset ends, with
+       every write's answer compared with the register value after the
+       access. The handover testbench: a core reset around a write at
+       1.0 GHz and at a 30 ns core clock, and a ring reset while another
+       node's packet passes, at core clocks of 40 ns and 25.3 ns.
    * - R7
      - With ``cod_tready`` low the packer's clock gate is closed, so a core
        reset leaves the old beat on ``cod_tvalid``.
@@ -207,10 +215,13 @@ requirements, the specification and the plan gave R47 to R58.
      - serious
      - The core's toggle is never cleared by its reset. It follows the ring
        node's toggle in every reset cycle, so a reset of any length leaves
-       both toggles equal.
+       both toggles equal. A command caught by the reset is answered
+       not-ready through the core's own response, and one handed over after
+       a reset that the ring domain never saw runs once and is answered done.
      - Testbench run ``core_reset``: core resets of 8 ns and 15 ns between
        two ``ring_clk`` edges after a write, then ``CONFIG`` reads its reset
-       value and no packet comes out unasked.
+       value and no packet comes out unasked. The handover testbench: a core
+       reset around a write at 1.0 GHz and at a 30 ns core clock.
    * - R19
      - A segment holds 85 records, and every lane's code and the raw stream
        were padded to a 64-bit chunk at its end and closed by two trailer
@@ -238,10 +249,15 @@ requirements, the specification and the plan gave R47 to R58.
        each response and times out a lost one. A packet that meets a busy node
        is dropped, bytes are dropped while the ring domain is in reset, and a
        packet is six consecutive valid bytes, so the rest of a cut packet is
-       dropped. The plan's ring ports are kept.
+       dropped. The plan's ring ports are kept. The command has its own
+       register in the ring node, held until the core's toggle comes back, so
+       a packet that passes after a ring reset cannot change a command that
+       the core may still read.
      - Testbench runs ``ring_reset`` and ``registers``: a reset released in
        the middle of a write whose data bytes form a valid command, and a
-       packet sent while the node holds a response.
+       packet sent while the node holds a response. The handover testbench:
+       a ring reset while another node's packet passes, at core clocks of
+       40 ns and 25.3 ns.
    * - R21
      - The core was sized from the netlist by a utilization figure, so every
        synthesis or repair setting moved the outline, and an outline never

@@ -34,6 +34,13 @@ forwarding and answers a command for this block with status 1. A ring reset
 drops the packet in flight and holds ``ring_out_valid`` low, while the core
 keeps running.
 
+Outside its reset, either clock may be stopped at any time. The core keeps
+coding while ``ring_clk`` is stopped, and the ring node keeps passing packets
+while ``core_clk`` is stopped. A command for this block then waits in the
+node until ``core_clk`` runs again, and the node drops every packet that
+arrives while it waits, so the master should send this block no command while
+its ``core_clk`` is stopped. Both resets are applied together at power-up.
+
 The block's port budgets count from the mean arrival of each clock at its
 registers, not from its clock port. The latency from the clock port to the
 registers was, on run 027's final database of the base revision, without a
@@ -93,7 +100,9 @@ The two blocks sit on the SoC's register ring one after the other and are
 addressed by their hop count from the ring master, so they need no strap.
 The master sends one packet at a time and waits for its response, which comes
 back around the ring with bit 7 of byte 0 set. A response with status 1 means
-the core of that block was in reset, and the command can be sent again later.
+that the command was not executed, because the core of that block was in
+reset or still busy with a command cut off by a ring reset, and the command
+can be sent again later.
 
 Coded stream
 ------------

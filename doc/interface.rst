@@ -148,17 +148,21 @@ Pixel port
 The pixel port is a valid/ready stream. A pixel is transferred on a rising
 edge of ``core_clk`` where ``pix_valid`` and ``pix_ready`` are both high.
 ``pix_data``, ``pix_eol`` and ``pix_eof`` must be held while ``pix_valid`` is
-high and ``pix_ready`` is low. The block accepts one pixel every two cycles in
-steady state, so ``pix_ready`` is high at most every other cycle.
+high and ``pix_ready`` is low. ``pix_ready`` is high while the block is idle.
+The block takes up to five pixels in consecutive cycles while its input buffer
+fills, at the start of every frame and after a pause of the source, and one
+pixel every two cycles in steady state.
 
 Rows are 1,024 pixels, column 0 first. A frame consists of whole stripes of
-``STRIPE_ROWS`` rows. ``pix_eol`` marks the last pixel of every row, and
-``pix_eof`` marks the last pixel of the frame (with ``pix_eol``).
+``STRIPE_ROWS`` rows, and it must have fewer than 1,048,576 rows, padding
+included. ``pix_eol`` marks the last pixel of every row, and ``pix_eof`` marks
+the last pixel of the frame (with ``pix_eol``).
 
 ``pix_ready`` is low:
 
-* while the core is in reset, and in the cycles after ``core_rst_n`` rises
-  until the internal reset has been released,
+* after the second ``core_clk`` edge that samples ``core_rst_n`` low, until
+  the internal reset has been released, so no pixel is taken on the third
+  such edge,
 * while the block pads a short row or a short frame (below),
 * during the frame-end flush, until the wavelet has emitted the frame's last
   rows,
@@ -185,8 +189,8 @@ wrong one.
      - frame error; zero rows are added up to the end of the stripe
 
 Padding pixels are coded like received ones and are counted in the frame's
-rows. Line and frame errors set sticky bits in ``STATUS`` and are reported in
-the frame trailer.
+rows. Line and frame errors set sticky bits in ``STATUS``. The error flags of
+a frame trailer are those of its frame alone, whatever ``STATUS`` holds.
 
 Coded stream
 ------------
@@ -197,8 +201,8 @@ words, the first in ``cod_tdata[63:0]``. ``cod_tkeep`` is ``16'hFFFF``, or
 last beat of a frame. ``cod_tlast`` is high on the beat that holds the frame
 trailer, and every frame starts in a new beat. ``cod_tdata``, ``cod_tkeep``
 and ``cod_tlast`` are held while ``cod_tvalid`` is high and ``cod_tready`` is
-low. ``cod_tvalid`` is low while the core is in reset. The word format is
-given in :doc:`bitstream`.
+low. ``cod_tvalid`` is low while the core is in reset (Resets). The word
+format is given in :doc:`bitstream`.
 
 Within a frame the order of the words of different tags (lanes, raw stream
 and side stream) is free, because it depends on the lanes' progress and on
@@ -228,30 +232,38 @@ data byte first:
      - unchanged
    * - 2 to 5
      - write data, or don't care for a read
-     - register value after the access
+     - with status 0, the register value after a write, or the value when a
+       read reaches the core; with status 1 or 2, the command's bytes
 
 Each node stores a packet whole before sending it on as six consecutive
 bytes. A response (byte 0 bit 7 set) passes unchanged. A command with a hop
 count other than zero passes with the count decremented. A command with hop
 count zero is executed by this node and replaced by its response. The two
 encoders of the SoC are therefore addressed by hop count and need no strap.
-One packet may be in flight on a ring at a time. A packet that arrives while
-the node still holds one is dropped, so the master must wait for each response
-before sending the next packet. Waiting also leaves at least one idle cycle
-between packets at every node, which the framing needs: a packet is six
-consecutive valid bytes, and bytes that end before the sixth are dropped as a
-partial packet.
+One packet may be in flight on a ring at a time. A node that holds a packet is
+free again from the edge on which the next node takes that packet's last byte.
+A packet whose first byte is taken on that edge or later is handled as usual,
+and one whose first byte comes earlier is dropped whole. The master must
+therefore wait for each response before sending the next packet. Waiting also
+leaves at least one idle cycle between packets at every node, which the
+framing needs: a packet is six consecutive valid bytes, and bytes that end
+before the sixth are dropped as a partial packet.
 
 Bytes that arrive while the ring domain is in reset are dropped and not
 forwarded. When the reset ends in the middle of a packet, the rest of that
 packet is shorter than six bytes and is dropped as well, so a data byte is
 never taken for a header. A packet lost this way, or one that passes a node in
 reset, gets no response, so the master must time out a command and may then
-send it again. A node that passes a packet on sends its first byte two cycles
-after the packet's last byte arrived, and the addressed node starts its
-response at most six cycles after the command's last byte (testbench figure
-``ring_response_cycles``), so twelve cycles for each node on the ring bound
-the wait.
+send it again. A node that passes a packet on drives its first byte after the
+second ``ring_clk`` edge that follows the edge taking the packet's last byte,
+so the next node takes it on the third edge. The addressed node's command
+crosses to the core and its response crosses back through two-flop
+synchronizers. The next node takes the first response byte at most six
+``ring_clk`` cycles plus three ``core_clk`` cycles after the edge that took
+the command's last byte (testbench figure ``ring_response_cycles``), which is
+seven ring cycles with both clocks at 100 MHz. A master time-out of twelve
+``ring_clk`` cycles for each node on the ring plus three ``core_clk`` cycles
+bounds the wait.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +273,10 @@ the wait.
    * - 0
      - done
    * - 1
-     - not ready: the core is in reset, nothing was executed
+     - not ready, nothing was executed: the core is in reset, or it has not
+       yet answered a command that the node handed over before a ring reset
+       (at most three ``core_clk`` cycles plus three ``ring_clk`` cycles after
+       that handover)
    * - 2
      - no register at this address, nothing was changed
 
@@ -287,7 +302,7 @@ All registers are 32 bits and sit in the core domain.
      - ``CONFIG``
      - RW
      - 64
-     - [11:0] ``STRIPE_ROWS``
+     - [11:0] ``STRIPE_ROWS``, [31:12] ignored on write
    * - 0x02
      - ``STATUS``
      - RO, W1C on [2:0]
@@ -304,21 +319,32 @@ All registers are 32 bits and sit in the core domain.
      -
      - [3:0] ``LANES``, [7:4] bitstream revision
 
-A write to ``CONFIG`` with ``STRIPE_ROWS`` zero or not a multiple of 64 is
-refused: the register keeps its value and ``STATUS`` bit 2 is set. The block
-takes ``STRIPE_ROWS`` at the start of each frame, so a write during a frame
-applies to the next one. The error bits of ``STATUS`` are sticky and are
-cleared by writing ones. ``STATUS`` bit 8 is high from the first pixel of a
-frame until its flush has left the wavelet. ``FRAMES`` counts frame trailers
-sent and wraps at 65,536. Writes to read-only registers are ignored and
-answered with status 0.
+Bits that the table does not name read as zero. A write to ``CONFIG`` with
+``STRIPE_ROWS`` zero or not a multiple of 64 is refused: the register keeps its
+value, ``STATUS`` bit 2 is set, and the write is answered with status 0 and the
+kept value. A frame takes ``STRIPE_ROWS`` with its first pixel, so a write
+applies to the next frame whose first pixel is taken after the core has
+executed the write. A write whose answer has not come back when a frame's
+first pixel is taken applies to that frame or to the next one.
+
+The error bits of ``STATUS`` are sticky and are cleared by writing ones. An
+error that sets a bit in the same cycle as a write clears it leaves the bit
+set. ``STATUS`` bit 8 is high from the first pixel of a frame until its flush
+has left the wavelet. ``FRAMES`` counts a frame when the beat with its trailer
+is taken (``cod_tvalid`` and ``cod_tready`` high), and wraps at 65,536. Writes
+to read-only registers are ignored and answered with status 0 and the
+register's value.
 
 Resets
 ------
 
 Each reset port is synchronized in its own domain by two flip-flops, so the
 internal reset is asserted two cycles after the port falls and released two
-cycles after it rises.
+cycles after it rises. ``cod_tvalid`` is low after the third ``core_clk`` edge
+that samples ``core_rst_n`` low, one edge later than ``pix_ready`` (Pixel
+port), and a beat taken on the third edge belongs to the frame that the reset
+loses. ``ring_out_valid`` is low after the third ``ring_clk`` edge that
+samples ``ring_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
@@ -329,25 +355,38 @@ cycles after it rises.
    * - ``core_rst_n`` low alone
      - pipeline and registers cleared, ``pix_ready`` and ``cod_tvalid`` low,
        the coded stream of the interrupted frame is lost
-     - keeps forwarding packets; a command for this node is answered with
-       status 1 and is not executed, now or later
+     - keeps forwarding packets, and answers a command for this node with
+       status 1 without executing it
    * - ``ring_rst_n`` low alone
-     - keeps running; no command is executed by the ring reset
-     - the packet in flight is dropped and the node forgets it;
+     - keeps running, and no command is executed by the ring reset, whatever
+       its length and the relation of the clocks
+     - the packet in flight is dropped without an answer, and
        ``ring_out_valid`` is low
    * - both
      - as above
      - as above
 
-The core's command toggle is never cleared by its reset. It follows the ring
-node's toggle in every reset cycle, so a core reset of any length, including
-one shorter than a ``ring_clk`` cycle that the ring domain never sees, neither
-replays the last command nor sends a response that was not asked for.
+Neither reset clears a command or response toggle. In reset the core
+follows the ring node's command toggle without executing the command and
+loads a response with status 1, and the ring node waits for the core's toggle
+in every case. The status of an answer therefore tells whether the command
+ran: status 1 means that nothing was executed, and status 0 that the command
+was executed once. A core reset of any length neither replays the last
+command nor sends a response that was not asked for.
 
 The first frame after a core reset starts with the next pixel accepted. A
-command that the ring node received before the core reset and had not yet
-handed over is answered with status 1. A command that had been handed over
-when the core reset arrived is answered with status 1 as soon as the ring
-node sees the reset, and the core does not execute it after the reset. A
-command that arrives in the first ring cycle after ``ring_rst_n`` rises is
-taken as usual once its six bytes are in.
+command that arrives while the ring node sees the core in reset is answered
+with status 1 at once. A command that the ring node received before the core
+reset is answered with status 1. It is answered with status 0 instead if the
+core executed it before the reset, or if the ring domain never saw the reset
+(one shorter than its synchronizer) and handed the command over after it.
+
+A ring reset drops the packet in flight, and the master gets no answer. A
+command that the node had already handed to the core can still be executed,
+so a command that the master sends again after its time-out may run twice.
+Bytes on the first two ``ring_clk`` edges that sample
+``ring_rst_n`` high are dropped. A packet whose first byte comes on the third
+such edge or later is received as usual, and a command for this node is
+answered with status 1 until the core has answered a command handed over
+before the reset (Register ring). At power-up both resets must be applied
+with both clocks running, so that the core's toggle takes the ring node's.

@@ -249,8 +249,8 @@ are at level 1, so a stripe has at most 6.75 modeled bins per pixel, 3.4 per
 cycle (the plan's bound of 7.5 counted four bins for the half codes). The
 model measures 5.8 on textured data. Records are dealt to the lanes in turn
 and a lane codes one bin per cycle, so the lanes need headroom above the
-mean: the workload run measured 2.0746 cycles per pixel with four lanes and
-2.0000 with five and with six. Six lanes are kept for margin.
+mean: the workload run of revision 0 measured 2.0746 cycles per pixel with
+four lanes and 2.0000 with five and with six (run 004). Six lanes are kept for margin.
 
 Memories
 ~~~~~~~~
@@ -358,11 +358,27 @@ flip-flops and applied synchronously, so no flip-flop has an asynchronous
 reset and every flip-flop can be a scan flip-flop. The reset behaviour of each
 domain alone is given in :doc:`interface`.
 
-The ring domain holds only the ring stage, a command register and a response
-register, because every path in it needs 300 ps of hold margin at FF. The
-registers sit in the core domain. Commands cross by a toggle with held data,
-and responses cross back the same way. Each side's reset crosses to the other
-as a synchronized level.
+The ring domain holds only the ring stage and a command register, because
+every path in it needs 300 ps of hold margin at FF. The registers and the
+response register sit in the core domain. Every toggle and level that
+crosses between the domains passes a two-flop synchronizer, and the data
+words are held while their toggles cross:
+
+* A command crosses as a toggle with held data. The ring node copies the
+  command into its command register and flips its command toggle in the same
+  cycle, one ring cycle after the command's last byte. The register holds
+  until the core's response toggle has come back, so after a ring reset the
+  node can pass other packets while the core may still read the command.
+* The core executes a command when it sees the toggle change, loads the
+  response register and flips its response toggle. The ring node waits for
+  that toggle in every case, a core reset included.
+* The core reset crosses to the ring node as a level. In reset the core's
+  toggle follows the command toggle without executing, and a pending command
+  gets a response with status 1. A command that arrives while the ring node
+  sees the reset is answered with status 1 at once.
+* Neither reset changes a toggle, so a ring reset leaves the core nothing to
+  act on and does not cross. The core's reset at power-up aligns the two
+  toggles.
 
 Clock gates (``clock_gate``, an ICG cell with test enable) gate each
 ``lift_l25`` engine, each lane and the packer, and each SRAM macro. Synthesis

@@ -185,7 +185,7 @@ are idle in 28% to 94% of the workload's cycles (run 031); for that,
 
 The design is more than twice the planned 50,000 instances. Run 002 and
 `doc/design_review.rst` (finding R15) give where the cells go. No lane count
-reaches the budget, and four lanes miss the rate (2.0746 cycles per pixel),
+reaches the budget, and four lanes miss the rate (2.0746 cycles per pixel on the workload run of revision 0, run 004),
 so six lanes are kept (run 004).
 
 The drop figures need their inputs beside them. Sign-off's analysis, the one
