@@ -32,6 +32,9 @@ build coder_lane_tb $(rtl rtl/coder_table.v rtl/coder_bits.v rtl/coder_lane.v rt
   tb/models/ICGx1_ASAP7_75t_L.v tb/coder_lane_tb.sv || failed=1
 build lift_l25_tb $(rtl rtl/clock_gate.v rtl/sram_256x128.v rtl/lift_l25_queue.v rtl/lift_l25_state.v rtl/lift_l25.v) \
   tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/lift_l25_tb.sv || failed=1
+build harbinger_enc_handover_tb $(rtl $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v tb/models/ICGx1_ASAP7_75t_L.v \
+  tb/harbinger_enc_handover_tb.sv || failed=1
 [ "$failed" -eq 0 ] || exit 1
 
 runs=(
@@ -42,6 +45,12 @@ runs=(
   "lift_l25_tb +seed=10 +gap=10 +stall=60"
   "lift_l25_tb +seed=7 +gap=49 +stall=21 +hold=21"
   "lift_l25_tb +seed=17 +gap=59 +stall=11 +hold=21"
+  "harbinger_enc_handover_tb +test=handover"
+  "harbinger_enc_handover_tb +test=write_reset"
+  "harbinger_enc_handover_tb +test=write_reset_slow"
+  "harbinger_enc_handover_tb +test=ring_reset_pass"
+  "harbinger_enc_handover_tb +test=ring_reset_sweep"
+  "harbinger_enc_handover_tb +test=ring_reset_busy"
 )
 
 start=$SECONDS
