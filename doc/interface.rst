@@ -258,12 +258,13 @@ send it again. A node that passes a packet on drives its first byte after the
 second ``ring_clk`` edge that follows the edge taking the packet's last byte,
 so the next node takes it on the third edge. The addressed node's command
 crosses to the core and its response crosses back through two-flop
-synchronizers. The next node takes the first response byte at most six
-``ring_clk`` cycles plus three ``core_clk`` cycles after the edge that took
-the command's last byte (testbench figure ``ring_response_cycles``), which is
-seven ring cycles with both clocks at 100 MHz. A master time-out of twelve
-``ring_clk`` cycles for each node on the ring plus three ``core_clk`` cycles
-bounds the wait.
+synchronizers, and a write is answered one core cycle after it acts. The
+next node takes the first response byte at most six ``ring_clk`` cycles plus
+three ``core_clk`` cycles (four for a write) after the edge that took the
+command's last byte (testbench figure ``ring_response_cycles``), which is
+seven ring cycles for a read with both clocks at 100 MHz. A master time-out
+of twelve ``ring_clk`` cycles for each node on the ring plus four
+``core_clk`` cycles bounds the wait.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ bounds the wait.
    * - 1
      - not ready, nothing was executed: the core is in reset, or it has not
        yet answered a command that the node handed over before a ring reset
-       (at most three ``core_clk`` cycles plus three ``ring_clk`` cycles after
+       (at most four ``core_clk`` cycles plus three ``ring_clk`` cycles after
        that handover)
    * - 2
      - no register at this address, nothing was changed

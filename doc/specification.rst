@@ -370,7 +370,8 @@ words are held while their toggles cross:
   until the core's response toggle has come back, so after a ring reset the
   node can pass other packets while the core may still read the command.
 * The core executes a command when it sees the toggle change, loads the
-  response register and flips its response toggle. The ring node waits for
+  response register and flips its response toggle, for a write one cycle
+  later, from the register as the write left it. The ring node waits for
   that toggle in every case, a core reset included.
 * The core reset crosses to the ring node as a level. In reset the core's
   toggle follows the command toggle without executing, and a pending command

@@ -29,6 +29,7 @@ module regs #(
   localparam [31:0] INFO_VALUE = {24'd0, REVISION[3:0], LANES[3:0]};
 
   reg toggle;
+  reg written;
   reg [33:0] response;
   reg [11:0] config_stripe_rows;
   reg line_error;
@@ -41,18 +42,11 @@ module regs #(
   wire command_write = command_data[39];
   wire [6:0] command_address = command_data[38:32];
   wire [31:0] command_value = command_data[31:0];
-  wire execute = command_pending;
+  wire execute = command_pending & ~written;
 
   wire config_write = execute & command_write & (command_address == ADDRESS_CONFIG);
   wire config_refused = (command_value[11:0] == 12'd0) | (command_value[5:0] != 6'd0);
   wire status_write = execute & command_write & (command_address == ADDRESS_STATUS);
-
-  // register values after this cycle, a new event wins over a clear
-  wire [11:0] stripe_rows_next = (config_write & ~config_refused) ? command_value[11:0] : config_stripe_rows;
-  wire line_error_next = line_error_pulse | (line_error & ~(status_write & command_value[0]));
-  wire frame_error_next = frame_error_pulse | (frame_error & ~(status_write & command_value[1]));
-  wire config_error_next = (config_write & config_refused) | (config_error & ~(status_write & command_value[2]));
-  wire [15:0] frames_next = frame_done_pulse ? frames + 16'd1 : frames;
 
   // read values
   reg [31:0] read_value;
@@ -73,57 +67,67 @@ module regs #(
     endcase
   end
 
-  // a write is answered with the value it leaves
-  reg [31:0] written_value;
-
-  always @(*) begin
-    case (command_address)
-      ADDRESS_CONFIG: written_value = {20'd0, stripe_rows_next};
-      ADDRESS_STATUS: written_value = {23'd0, busy, 5'd0, config_error_next, frame_error_next, line_error_next};
-      ADDRESS_FRAMES: written_value = {16'd0, frames_next};
-      default: written_value = read_value;
-    endcase
-  end
-
   // handshake
   // in reset the toggle follows the ring's without running the command, and
   // reset never clears it, so a core reset shorter than a ring cycle replays
   // nothing. A command caught by the reset is answered not-ready through the
-  // normal response path, and the ring node waits for that answer.
+  // normal response path, and the ring node waits for that answer. A write is
+  // answered a cycle after it acts, with the register as it left it.
   always @(posedge clk) begin
     if (reset) begin
       toggle <= command_toggle_sync;
-      if (command_pending)
-        response <= {STATUS_NOT_READY, command_value};
-    end else if (command_pending) begin
-      toggle <= command_toggle_sync;
-      if (~known_address)
-        response <= {STATUS_NO_REGISTER, command_value};
-      else if (command_write)
-        response <= {STATUS_DONE, written_value};
-      else
+      written <= 1'b0;
+      if (written)
         response <= {STATUS_DONE, read_value};
+      else if (command_pending)
+        response <= {STATUS_NOT_READY, command_value};
+    end else if (written) begin
+      toggle <= command_toggle_sync;
+      written <= 1'b0;
+      response <= {STATUS_DONE, read_value};
+    end else if (command_pending) begin
+      if (~known_address) begin
+        toggle <= command_toggle_sync;
+        response <= {STATUS_NO_REGISTER, command_value};
+      end else if (command_write) begin
+        written <= 1'b1;
+      end else begin
+        toggle <= command_toggle_sync;
+        response <= {STATUS_DONE, read_value};
+      end
     end
   end
 
   // configuration
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       config_stripe_rows <= 12'd64;
-    else
-      config_stripe_rows <= stripe_rows_next;
+    end else if (config_write & ~config_refused) begin
+      config_stripe_rows <= command_value[11:0];
+    end
   end
 
-  // sticky status
+  // sticky status, a new event wins over a clear in the same cycle
   always @(posedge clk) begin
     if (reset) begin
       line_error <= 1'b0;
       frame_error <= 1'b0;
       config_error <= 1'b0;
     end else begin
-      line_error <= line_error_next;
-      frame_error <= frame_error_next;
-      config_error <= config_error_next;
+      if (line_error_pulse)
+        line_error <= 1'b1;
+      else if (status_write & command_value[0])
+        line_error <= 1'b0;
+
+      if (frame_error_pulse)
+        frame_error <= 1'b1;
+      else if (status_write & command_value[1])
+        frame_error <= 1'b0;
+
+      if (config_write & config_refused)
+        config_error <= 1'b1;
+      else if (status_write & command_value[2])
+        config_error <= 1'b0;
     end
   end
 
@@ -131,8 +135,8 @@ module regs #(
   always @(posedge clk) begin
     if (reset)
       frames <= 16'd0;
-    else
-      frames <= frames_next;
+    else if (frame_done_pulse)
+      frames <= frames + 16'd1;
   end
 
   assign response_toggle = toggle;
