@@ -70,7 +70,7 @@ reason = "the core's reset crosses to the ring node as a level through a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.command"]
-to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response"]
+to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response", "u_regs.toggle", "u_regs.written"]
 reason = "the command word has its own register, loaded only with a toggle change and held until the core's toggle has come back, and the registers act only on the synchronized toggle"
 
 [[crossing]]
