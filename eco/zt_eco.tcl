@@ -187,6 +187,50 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+
+# The new cells lengthen paths that the base closed without them (run 037: ten of them added
+# 244 ps to a 979 ps path, -81 ps at SS). They alone are sized and swapped to faster flavors for
+# setup, on placement estimates, while every other cell stays as it is.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+log_cmd estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ZT_BASE_SDC)
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added_insts $inst] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+set masters {}
+foreach inst $added_insts {
+  lappend masters [[$inst getMaster] getName]
+}
+puts "zt eco: before sizing, setup [format %.1f [worst_slack -max]] ps"
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $added_insts {$inst getName}]]] \
+  -format end -group_path_count 10
+log_cmd repair_timing -setup -setup_margin $::env(ZT_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
+set resized 0
+foreach inst $added_insts master $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+puts "zt eco: $resized new cells resized, setup [format %.1f [worst_slack -max]] ps"
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $added_insts {$inst getName}]]] \
+  -format end -group_path_count 10
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
 if {!$routed} {
   write_db $::env(RESULTS_DIR)/5_4_zt_eco.odb
   puts "zt eco: $added cells added to a placed database, [expr {[clock seconds] - $start}] s"

@@ -355,7 +355,9 @@ def plan(arguments):
             revision_targets[name] = revision_term(base, revision, name, base_names, revision_names)
     report["revision_targets"] = revision_targets
 
-    # the patch as a module, mapped like the flow's synthesis
+    # The patch as a module, mapped with the flow's cells and delay target but Yosys's own ABC
+    # script: on run 039's placed base the flow's speed script gave 166 cells, over the 150 allowed,
+    # and this one 120.
     os.makedirs(arguments.out, exist_ok=True)
     patch_verilog = os.path.join(arguments.out, "patch.v")
     ports = write_patch(patch_verilog, inputs, derived, load_net, targets, revision_targets)
@@ -586,7 +588,6 @@ def write_patch(path, inputs, derived, load_net, targets, revision_targets):
 
 
 def map_patch(source, correction, unary, mapped, folder):
-    flow = os.environ["FLOW_HOME"]
     libraries = " ".join(f"-liberty {path}" for path in zt_netlist.liberty_files() if "fakeram" not in path)
     patterns = os.environ.get("DONT_USE_CELLS", "").split()
     if not patterns:
@@ -599,7 +600,8 @@ def map_patch(source, correction, unary, mapped, folder):
 read_verilog -sv {source} {correction} {unary}
 hierarchy -check -top zt_patch
 synth -top zt_patch -flatten -noabc
-abc -script {flow}/scripts/abc_speed.script {libraries} {excluded} -constr {constraints} -D 1000
+opt -full
+abc {libraries} {excluded} -constr {constraints} -D 1000
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 splitnets -ports
