@@ -748,6 +748,8 @@ module harbinger_enc_handover_tb;
 
   // core_clk 1 GHz, ring_clk 100 MHz
   task automatic test_write_reset();
+    logic [47:0] request;
+    logic [47:0] reply;
     string reference;
     logic [1:0] status;
     int outcomes [0:1];
@@ -757,6 +759,13 @@ module harbinger_enc_handover_tb;
     logic [31:0] data;
 
     outcomes = '{0, 0};
+
+    // a write to no register is answered with status 2 and its own data bytes
+    request = command(0, 1'b1, 7'h7F, 32'hA5C3F00F);
+    ring_exchange(request, reply);
+    if (!failed && reply != {request[47:8], 8'h82})
+      fail($sformatf("%s answered %s", packet_text(request), packet_text(reply)));
+
     register_write(ADDRESS_CONFIG, 32'd64);
     // from 4.4 ns after the edge that takes the last byte, and after the edge that drives it
     for (int step = 0; step < 20 && !failed; step++) begin
@@ -791,6 +800,7 @@ module harbinger_enc_handover_tb;
     real phase;
 
     outcomes = '{0, 0};
+
     register_write(ADDRESS_CONFIG, 32'd64);
     for (int step = 0; step < 12 && !failed; step++) begin
       phase = 2.5 * step;
