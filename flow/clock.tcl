@@ -134,6 +134,12 @@ proc slack {pin side} {
 
 set margin $::env(HOLD_SLACK_MARGIN)
 set ring_delay 40.0
+set ring_spacing 2.0
+set core_box [$block getCoreArea]
+set core_x0 [expr {double([$core_box xMin]) / $dbu + 1.0}]
+set core_y0 [expr {double([$core_box yMin]) / $dbu + 1.0}]
+set core_x1 [expr {double([$core_box xMax]) / $dbu - 1.0}]
+set core_y1 [expr {double([$core_box yMax]) / $dbu - 1.0}]
 set ring_cells 0
 set ring_pins 0
 foreach endpoint [all_registers -clock ring_clk -data_pins] {
@@ -160,10 +166,17 @@ foreach endpoint [all_registers -clock ring_clk -data_pins] {
     puts "clock: no place for ring hold cells before [get_full_name $endpoint]"
     continue
   }
+  # Each chain leaves its pin along a ray of its own, turned by the golden angle from the last
+  # one. Set down at the pin, run 039's 1,770 cells piled up around the ring node and global
+  # route overflowed there.
   lassign [center [[sta::sta_to_db_pin $target] getBBox]] x y
+  set angle [expr {$ring_pins * 2.39996}]
   for {set cell 0} {$cell < $count} {incr cell} {
+    set reach [expr {$ring_spacing * ($cell + 1)}]
+    set cell_x [expr {min(max(double($x) / $dbu + $reach * cos($angle), $core_x0), $core_x1)}]
+    set cell_y [expr {min(max(double($y) / $dbu + $reach * sin($angle), $core_y0), $core_y1)}]
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $target] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -location [list $cell_x $cell_y] \
       -buffer_name ring_hold_$ring_cells -net_name ring_hold_net_$ring_cells
     incr ring_cells
   }

@@ -128,15 +128,45 @@ Done so far:
   (setup +2.2 ps, hold +20.0 ps, no overflow); its detailed route was
   killed for memory when a trial ran beside it.
 
-Open: the three items above, then a recorded sign-off of both revisions
-(`runs/signoff.csv` still holds release 1.0's figures), the views of
-revision 1, and the release run. At run 037's stage times (3 h 14 min for
-both revisions) a release run with its views fits one session.
+- Four faults of the register ring and the pixel port, mended in the RTL
+  (commits `0d28a9e` and `7a91c3e`, listed under Targets and results): a
+  write answered with its own data, a frame right behind a height change
+  coded at the old height, a command answered not-ready around a core reset
+  that still ran, and a ring reset that made the core run another node's
+  passing packet. The locked testbench (copied unchanged) failed four runs on
+  the previous RTL and passes all twelve; the new handover testbench
+  (`tb/harbinger_enc_handover_tb.sv`, run by `bash tb/unit_benches.sh`)
+  fails five runs on the previous RTL, each on its own fault, and passes six
+  on the mended RTL in both revisions. A first mend of the ring reset, which
+  held the core in step by a four-phase level, was dropped before layout
+  after a review found a replay (run 039). The interface, the specification,
+  the integration notes, the bitstream and review rows R6, R18 and R20 state
+  the mended behaviour and close the gaps that a reader of the interface had
+  to guess.
+- Sign-off's bench build fails on the locked testbench (see Tools), so every
+  sign-off run lists the bench's checks as `tool:` rows, and
+  `checks/standin.sh` stands in for them.
+- Run 039 rebuilt the mended base revision and was stopped at global route:
+  two gcells overflowed among the hold cells of the ring node, whose new
+  command register adds 41 ring-domain endpoints, each needing about eight
+  HB4xp67 cells for the ring clock's 300 ps of hold uncertainty. Revision 1's
+  planner was brought under its limits on that run's placement (120 cells
+  added of 150). The clock stage now spreads the ring hold cells along rays
+  from their pins; see runs/039 for the trial of that change.
+
+Open: a layout of both revisions from the mended RTL through sign-off (the
+three items of run 037 with it), a recorded sign-off (`runs/signoff.csv`
+still holds release 1.0's figures), the views of revision 1, and the release
+run. The targets table below gives release 1.0's figures, which rest on the
+RTL before commit `0d28a9e`; no layout of the mended RTL has been signed off.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
 column names another run. Function figures are from commit `5f309e9`, the
-last change to the RTL, the testbench or the model. The documents' figures
+last RTL, testbench and model of release 1.0; on the RTL of commit
+`7a91c3e` the locked testbench passes all twelve runs (2.0 cycles per pixel,
+ring response within 6 cycles) and the stand-in's bench, coverage and
+mutant checks pass (`checks/standin.sh`, run 039). The documents' figures
 name their own runs. The block is flat, so its sign-off timing is flat
 timing.
 
@@ -145,12 +175,21 @@ timing.
 The RTL is frozen at commit `5f309e9`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test. Revision 1
 (zero-tree signaling) is a set of patches in `eco/` on a copy of the frozen
-tree. Changes since the freeze, for release 1.1 (commit `3e67a0c`): the
-three SRAM wrappers gate their macro's clock with its chip enable, because
-the SRAM views charge 2.69 mW a macro whatever the enables do and the macros
-are idle in 28% to 94% of the workload's cycles (run 031); for that,
-`lift_l1`, `lift_l25`, `tree_coder`, `tree_map`, `tree_map_component` and
-`rev_buffer` gain a `test_mode` input.
+tree. Changes since the freeze:
+
+- for release 1.1 (commit `3e67a0c`), the three SRAM wrappers gate their
+  macro's clock with its chip enable, because the SRAM views charge 2.69 mW a
+  macro whatever the enables do and the macros are idle in 28% to 94% of the
+  workload's cycles (run 031); for that, `lift_l1`, `lift_l25`, `tree_coder`,
+  `tree_map`, `tree_map_component` and `rev_buffer` gain a `test_mode` input;
+- four faults of the register ring and the pixel port, each failing a test
+  at the ports (commits `0d28a9e` and `7a91c3e`): `regs` answers a write a
+  cycle after it acts with the register as the write left it; `pix_if` gives
+  a frame the stripe height at its first pixel, also when that pixel waited
+  behind the previous frame's flush; `ring_node` keeps the command word in a
+  register of its own and waits for the core's answer in every case, a core
+  reset included; neither reset touches a command toggle, so the ring reset's
+  level to the core and its synchronizer are gone.
 
 | Target | Limit | Base revision | Revision 1 | Run |
 |---|---|---|---|---|
@@ -227,6 +266,8 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
+| Register ring and pixel port: four faults at legal input, mended in one layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench and the documents have landed and pass; the layout of both revisions and their sign-off are open (run 039 stopped at global route) |
+| Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
 ## Tools
@@ -236,12 +277,25 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog
 and Python 3.11 with NumPy. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
+Sign-off's bench build stops on the locked testbench: Verilator 5.046 with
+both `--output-groups 4` and `--output-split-cfuncs 1000` writes a
+declaration of the recursive `register_access` task outside its class, and
+g++ rejects it (either option alone builds). The bench, coverage, mutants,
+gate-level, power and IR checks and the two goals that rest on the bench
+therefore fail in every sign-off run, each listed as a `tool:` row in
+`signoff/pending`, so no run can end `SIGNOFF PASS` until the command is
+mended. `checks/standin.sh` stands in: it runs those checks with g++ given
+`-fpermissive` and requires each to pass; CI runs it for the bench, coverage
+and mutants, and `make signoff` for all of them on both revisions. It failed
+the bench on the RTL before commit `0d28a9e`, as it must.
+
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks, the unit benches, the four-state reset check and the model's checks beside the flow through placement, then the early sign-off on the placed database, the floorplan check with its bad input and the scan shift |
-| `bash tb/unit_benches.sh` | unit benches of `coder_lane` and `lift_l25` against the model |
+| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks and their stand-in (`checks/standin.sh`), the unit benches and the handover testbench, the four-state reset check and the model's checks beside the flow through placement, then the early sign-off on the placed database, the floorplan check with its bad input and the scan shift |
+| `bash tb/unit_benches.sh` | unit benches of `coder_lane` and `lift_l25` against the model, and the handover testbench of the whole block (a frame behind a height change, core resets around a write, a ring reset with another node's packet passing) |
+| `checks/standin.sh CONFIG OUT CHECK...` | sign-off's checks that rest on the testbench, run with g++ given `-fpermissive` (see Tools); `make standin` runs them on both revisions |
 | `bash checks/lint.sh` | both Yosys front ends: multiple drivers, loops, latches |
 | `python3 model/check.py` | reference model: round trips, bounds, counts |
 | `python3 model/cases.py` | regenerates the testbench vectors in `tests/cases/` |
