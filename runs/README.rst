@@ -399,6 +399,16 @@ cells where so marked.
      - 18,013 (revision 1: 18,020)
      - 123,238 (revision 1: 123,321)
 
+   * - 039 mended register ring and pixel port, base revision from placement, stopped at global route; a trial of the clock stage's ring hold chains along rays on its placement
+     - global route: stopped with two gcells over capacity; the trial passed it with no overflow
+     - +0.2 (clock stage); trial +0.19 (global route)
+     - 0.0
+     - +20.0 (clock stage); trial +13.6 (global route)
+     - 2 gcells; trial 0
+     - not run
+     - n/a
+     - 99,890 synthesized
+
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before
 the clock tree the worst ``core_clk`` hold path misses by 15 to 19 ps at an

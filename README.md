@@ -145,14 +145,24 @@ Done so far:
   to guess.
 - Sign-off's bench build fails on the locked testbench (see Tools), so every
   sign-off run lists the bench's checks as `tool:` rows, and
-  `checks/standin.sh` stands in for them.
+  `checks/standin.sh` stands in for them. On the mended RTL it passed the
+  bench, coverage (99.06% of lines, 98.85% of branches) and mutants (28 of
+  30, 18 of 20 in control logic); the one new survivor, in the ring node's
+  command word, is caught by the handover testbench when planted
+  (`tb/README.rst`).
+- Known weakness: the ring node's command toggle has no reset, so a
+  four-state simulation that starts its flip-flops at X answers every
+  command with status 1. The interface requires both resets at power-up,
+  and the testbench and gate-level runs start from random values.
 - Run 039 rebuilt the mended base revision and was stopped at global route:
   two gcells overflowed among the hold cells of the ring node, whose new
   command register adds 41 ring-domain endpoints, each needing about eight
   HB4xp67 cells for the ring clock's 300 ps of hold uncertainty. Revision 1's
   planner was brought under its limits on that run's placement (120 cells
   added of 150). The clock stage now spreads the ring hold cells along rays
-  from their pins; see runs/039 for the trial of that change.
+  from their pins, and a trial of that change on run 039's placement passed
+  global route with no overflow (894,825 um, setup +0.19 ps, hold +13.6 ps
+  after repair; `runs/039_ring_mend_rebuild.rst`).
 
 Open: a layout of both revisions from the mended RTL through sign-off (the
 three items of run 037 with it), a recorded sign-off (`runs/signoff.csv`
