@@ -11,7 +11,9 @@ runs 002 to 021 gave R21 to R28, and a review of the plan of revision 1 gave
 eight more, R29 to R36. A review of release 1.0 gave R41. A reading of the
 power-recovery plan for release 1.1 found R42 to R46 before the plan was
 written, and a review of the written plan by a reviewer who had only the
-requirements, the specification and the plan gave R47 to R58.
+requirements, the specification and the plan gave R47 to R58. A review of
+the register ring's mended handshake, with a random simulation in which
+samples near an edge resolve either way, gave R59.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +680,11 @@ requirements, the specification and the plan gave R47 to R58.
      - minor
      - None needed: their gates' enables follow from the synchronized
        toggles.
-     - Run 032: ``crossings`` passes on the gated placed database.
+     - Run 032: ``crossings`` passes on the gated placed database. Since
+       a write is answered a cycle after it acts, the response register's
+       gate also reads the pending command's write bit and address; the
+       crossing entry lists that gate, and ``crossings`` passes on run
+       039's placed database.
    * - R58
      - Revision 1's ECO on the gated base must change no load condition of a
        gated group, since the clock tree is frozen.
@@ -696,3 +702,21 @@ requirements, the specification and the plan gave R47 to R58.
        moved-clock netlist still fails it, and the planner's edit of the new
        base netlist matches revision 1. Revision 1's ECO on a routed release
        1.1 base is open.
+   * - R59
+     - A ring reset that cleared the command toggle under a hold level, held
+       until the core reported that it followed, let a stale report release
+       the hold: after a one-edge ring reset the report stays high for a few
+       cycles, and a second ring reset of two edges that ends in that window
+       drops the hold before a core clock of 21 ns or slower samples it. The
+       cleared toggle then reaches the core outside the hold, and the core
+       runs the last command again.
+     - serious
+     - Neither reset touches a command toggle, so a ring reset gives the
+       core nothing to act on, and the hold level is gone. The ring node
+       keeps the command word in a register of its own until the core's
+       toggle has come back.
+     - The review's random simulation, outside the repository, found the
+       replay on the first mend and no fault on the landed RTL (run 039).
+       The handover testbench's ring reset runs (core clocks of 40 and
+       25.3 ns, ring resets of one and two edges) pass on the landed RTL and
+       were not run on the first mend.
