@@ -225,9 +225,11 @@ placement (``/var/cache`` build folder of the trial, not the project's):
 
 The trial's clock stage and global route took 62 minutes beside CI's run of
 the same commit, so the stage times are not the design's. Its database was
-copied into the project's build folder, where the detailed route was
-started under a time limit that ends it before this session's work landed;
-whether it finished is not part of this record.
+copied into the project's build folder, where a detailed route was started
+alone at 12 threads and stopped before it could finish. Its first pass ended
+with 37,271 violations after 48 minutes at a peak of 39.2 GB (run 038's
+first pass: 34,877 after about 27 minutes), and the second pass had reached
+20% after 12 minutes when it was stopped.
 
 What was not run
 ----------------
