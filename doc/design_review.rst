@@ -13,7 +13,8 @@ power-recovery plan for release 1.1 found R42 to R46 before the plan was
 written, and a review of the written plan by a reviewer who had only the
 requirements, the specification and the plan gave R47 to R58. A review of
 the register ring's mended handshake, with a random simulation in which
-samples near an edge resolve either way, gave R59.
+samples near an edge resolve either way, gave R59. The project found R60
+in the routed database of run 040.
 
 .. list-table::
    :header-rows: 1
@@ -720,3 +721,16 @@ samples near an edge resolve either way, gave R59.
        The handover testbench's ring reset runs (core clocks of 40 and
        25.3 ns, ring resets of one and two edges) pass on the landed RTL and
        were not run on the first mend.
+   * - R60
+     - The clock stage's hold repair sets HB4xp67 cells of 112 to 146 ps on a
+       flip-flop's output net ahead of functional logic: in run 040 the tree
+       map's ``select_member1`` registers reach the ``finish_size``
+       registers through one or two of them, and setup at SS was -146.7 ps on
+       the extracted routed database against +0.19 ps at global route.
+     - serious
+     - Open. The hold endpoints that made the repair put the cells there,
+       and the change between global and detailed route, are still to be
+       read; the fix belongs to the clock stage's hold repair, before
+       routing.
+     - Run 040 (``runs/040_ring_mend_route.rst``); the next run's setup on
+       the extracted routed database.

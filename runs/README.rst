@@ -408,6 +408,15 @@ cells where so marked.
      - not run
      - n/a
      - 99,890 synthesized
+   * - 040 mended base from run 039's trial database: detailed route, stopped in the ECO stage's second route round
+     - detailed route: 0 violations after 3 h 44 min, 676,280 um; ECO round 1 stopped with 104 router markers
+     - -146.7 (SS, extracted routed database, before the ECO); +1.4 on the ECO's estimates after its repair
+     - -772.5 before the ECO
+     - +7.1 (FF, before the ECO)
+     - 0 (global route)
+     - not run
+     - n/a
+     - 99,890 synthesized
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

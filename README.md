@@ -163,9 +163,22 @@ Done so far:
   from their pins, and a trial of that change on run 039's placement passed
   global route with no overflow (894,825 um, setup +0.19 ps, hold +13.6 ps
   after repair; `runs/039_ring_mend_rebuild.rst`).
+- Run 040 took that trial's database through detailed route: 0 violations
+  after 3 h 44 min at 12 threads (release 1.0: 1 h 44 min), 676,280 um,
+  42.8 GiB at the peak. On its extraction setup was -146.7 ps at SS
+  (+0.19 ps at global route), on the tree map's size registers, whose paths
+  pass through hold cells of 112 to 146 ps that the clock stage's hold
+  repair set on the launching flip-flop's output ahead of the logic. The ECO
+  stage's first round repaired to +1.4 ps on its estimates and moved 16
+  register clock pins of the `lift_l25` window that failed clock slew in run
+  037, but its scoped route did not converge (10, then 104 router markers)
+  and the run was stopped there (`runs/040_ring_mend_route.rst`). The
+  databases through the fill stage are in the build cache.
 
 Open: a layout of both revisions from the mended RTL through sign-off (the
-three items of run 037 with it), a recorded sign-off (`runs/signoff.csv`
+three items of run 037 with it; run 040 reached the ECO stage of the base
+revision, with the two causes above to mend first: hold cells on functional
+paths and the scoped ECO route), a recorded sign-off (`runs/signoff.csv`
 still holds release 1.0's figures), the views of revision 1, and the release
 run. The targets table below gives release 1.0's figures, which rest on the
 RTL before commit `0d28a9e`; no layout of the mended RTL has been signed off.
@@ -276,7 +289,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Register ring and pixel port: four faults at legal input, mended in one layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench and the documents have landed and pass; the layout of both revisions and their sign-off are open (run 039 stopped at global route) |
+| Register ring and pixel port: four faults at legal input, mended in one layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench and the documents have landed and pass; the layout of both revisions and their sign-off are open (run 039 stopped at global route; run 040 routed the base revision with 0 violations and stopped in the ECO stage, setup -146.7 ps before its repair and its route not converging) |
 | Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
@@ -294,7 +307,8 @@ g++ rejects it (either option alone builds). The bench, coverage, mutants,
 gate-level, power and IR checks and the two goals that rest on the bench
 therefore fail in every sign-off run, each listed as a `tool:` row in
 `signoff/pending`, so no run can end `SIGNOFF PASS` until the command is
-mended. `checks/standin.sh` stands in: it runs those checks with g++ given
+mended; signoff 1.6d still stops the same way (run 040).
+`checks/standin.sh` stands in: it runs those checks with g++ given
 `-fpermissive` and requires each to pass; CI runs it for the bench, coverage
 and mutants, and `make signoff` for all of them on both revisions. It failed
 the bench on the RTL before commit `0d28a9e`, as it must.
