@@ -728,9 +728,11 @@ in the routed database of run 040.
        registers through one or two of them, and setup at SS was -146.7 ps on
        the extracted routed database against +0.19 ps at global route.
      - serious
-     - Open. The hold endpoints that made the repair put the cells there,
-       and the change between global and detailed route, are still to be
-       read; the fix belongs to the clock stage's hold repair, before
+     - Open. The cells serve functional hold endpoints (``finish_member1``)
+       and scan inputs alike, whose hold requirements at FF are over 320 ps,
+       and hold 78 to 97 ps more than those need on the routed parasitics.
+       Why the requirements are that large, and the change between global
+       and detailed route, are still to be read; the fix belongs before
        routing.
      - Run 040 (``runs/040_ring_mend_route.rst``); the next run's setup on
        the extracted routed database.

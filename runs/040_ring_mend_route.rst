@@ -138,9 +138,18 @@ of ``component[1]`` starts at ``select_member1[0]`` and passes through two
 hold cells in series (``hold15277``, 112 ps, and ``hold14189``, 133 ps).
 So the miss comes from hold cells that the clock stage's hold repair put on
 a flip-flop's output net ahead of functional logic, not only ahead of the
-hold endpoint, together with a late launching branch. The hold endpoint
-that made the repair put them there, and why the same cells gave setup
-+0.19 ps at global route, were not read. The ECO's resizing brought the
+hold endpoint, together with a late launching branch. A second session on the same database at FF read the hold paths through
+those cells. ``hold16101`` drives the scan input of
+``component[2].select_member1[3]`` and the functional logic; the hold paths
+through it end at that scan input (hold requirement 327.2 ps, slack
++91.9 ps) and at ``component[2].finish_member1[2]`` (345.8 ps, +97.3 ps).
+``hold14189`` drives ``component[1].finish_member1[4]``'s scan input
+(335.5 ps, +78.0 ps) and the logic toward ``finish_member1[0]`` (340.8 ps,
++95.1 ps). So the cells serve functional hold endpoints as well as scan
+inputs, whose hold requirements at FF are over 320 ps, and they hold 78 to
+97 ps more than those need on the routed parasitics. Why the requirements
+are that large (clock arrivals or uncertainty), and why the same cells gave
+setup +0.19 ps at global route, were not read. The ECO's resizing brought the
 path to -29 ps within seven moves on its estimates; that is not a fix of
 the cause.
 
