@@ -20,7 +20,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 ORFS_ECO = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 STAMP = flow/stamp.sh
 
-.PHONY: standin own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad gate-reset scan-shift early placed-checks bench activity power-report ci signoff signoff-base zt-own-checks drt-memory-probe FORCE
+.PHONY: own-checks synth floorplan place cts grt route eco final report-place report-cts report-clock report-grt report-route check-floorplan check-floorplan-bad gate-reset scan-shift fourstate-netlist early placed-checks bench activity power-report ci signoff signoff-base zt-own-checks drt-memory-probe FORCE
 
 # stages restart when the content of their inputs changes
 $(STAMPS)/synth: FORCE
@@ -51,7 +51,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/cts flow/route.mk flow/global_route.tcl -- $(DONT_USE_CELLS)
+	@$(STAMP) $@ $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/global_route_check.tcl -- $(DONT_USE_CELLS)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS_ROUTE) do-5_1_grt
@@ -148,6 +148,11 @@ SCAN_STAGE ?= 3_place
 scan-shift: $(PLACED)
 	checks/scan_shift.sh $(RESULTS)/$(SCAN_STAGE).odb $(RESULTS)/scan_chains.tsv
 
+# the answers after the power-up resets, with every flip-flop of the netlist starting unknown
+FOURSTATE_STAGE ?= 3_place
+fourstate-netlist: $(PLACED)
+	checks/fourstate_netlist.sh $(RESULTS)/$(FOURSTATE_STAGE).odb
+
 # constraints and taps on the placed database, and placement, macros and grid
 early: $(PLACED)
 	signoff run signoff/harbinger_enc.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -211,6 +216,8 @@ FINAL ?= final
 own-checks: $(FINAL)
 	checks/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
 	bash checks/fourstate.sh
+	checks/fourstate_netlist.sh $(RESULTS)/1_synth.odb
+	checks/fourstate_netlist.sh $(RESULTS)/6_final.odb
 	python3 checks/gate_reset.py $(RESULTS)/1_2_yosys.v
 	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
@@ -223,6 +230,7 @@ ZT_FINAL ?= zt-final
 zt-own-checks: $(ZT_FINAL)
 	checks/scan_shift.sh $(ZT_ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
 	FOURSTATE_OUT=$(ZT)/fourstate bash checks/fourstate.sh $(addprefix $(ZT)/rtl/,binarizer.v binarizer_unary.v harbinger_enc.v)
+	checks/fourstate_netlist.sh $(ZT_ECO_RESULTS)/6_final.odb
 	python3 checks/gate_reset.py $(ZT_RESULTS)/1_2_yosys.v
 	CHECK_ODB=$(ZT_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/cell_mix.tcl
 
@@ -244,15 +252,7 @@ signoff: final zt-cases
 	else echo "revision 1's final stage or own checks FAILED ($(ZT)/own_checks.log)"; verdict=1; fi; \
 	if wait $$own; then echo "own checks passed ($(WORK)/own_checks.log)"; \
 	else echo "own checks FAILED ($(WORK)/own_checks.log)"; verdict=1; fi; \
-	$(SUBMAKE) --no-print-directory standin || verdict=1; \
 	exit $$verdict
-
-# The checks that rest on the testbench, with g++ given -fpermissive (checks/standin.sh): they
-# stand in for sign-off's own, whose bench build stops on the locked testbench (signoff/pending).
-STANDIN_CHECKS = bench coverage mutants gatesim power ir goals
-standin: final zt-final zt-cases
-	STANDIN_JOBS=$(NUM_CORES) checks/standin.sh signoff/harbinger_enc.toml build/signoff/standin-base $(STANDIN_CHECKS)
-	STANDIN_JOBS=$(NUM_CORES) checks/standin.sh signoff/harbinger_enc_zt.toml build/signoff/standin-zt $(STANDIN_CHECKS)
 
 # the base revision alone
 signoff-base: final

@@ -21,6 +21,7 @@
     "rtl/rev_buffer.v",
     "rtl/ring_node.v",
     "rtl/sync_bit.v",
+    "rtl/sync_bit_clear.v",
     "rtl/sram_256x32.v",
     "rtl/tree_map_component.v",
     "rtl/tree_map.v",

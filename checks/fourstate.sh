@@ -19,4 +19,10 @@ done
 
 iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb checks/fourstate_tb.v $files tb/models/*.v
 vvp -n "$out/fourstate.vvp" | tee "$out/fourstate.log"
+
+# answers to the first commands after the power-up resets
+iverilog -g2012 -o "$out/fourstate_ring.vvp" -s fourstate_ring_tb checks/fourstate_ring_tb.v $files tb/models/*.v
+vvp -n "$out/fourstate_ring.vvp" | tee "$out/fourstate_ring.log"
+
 grep -qx "FOURSTATE PASS" "$out/fourstate.log"
+grep -qx "FOURSTATE RING PASS" "$out/fourstate_ring.log"

@@ -14,7 +14,9 @@ written, and a review of the written plan by a reviewer who had only the
 requirements, the specification and the plan gave R47 to R58. A review of
 the register ring's mended handshake, with a random simulation in which
 samples near an edge resolve either way, gave R59. The project found R60
-in the routed database of run 040.
+in the routed database of run 040, and R61 in a four-state simulation of the
+power-up resets; a review of R61's fix by simulation found the faults of its
+first version.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +76,8 @@ in the routed database of run 040.
      - serious
      - The core reset crosses to the ring node as a synchronized level, and
        the core in reset follows the command toggle, acts on nothing and
-       answers not-ready. Neither reset changes a toggle, so a ring reset
-       leaves the core nothing to act on. The ring node keeps the command in
+       answers not-ready. A reset of one domain alone changes no toggle,
+       so a ring reset alone leaves the core nothing to act on. The ring node keeps the command in
        its own register until the core's toggle comes back and waits for
        that toggle in every case, so status 1 means not executed and status
        0 executed once.
@@ -712,8 +714,10 @@ in the routed database of run 040.
        cleared toggle then reaches the core outside the hold, and the core
        runs the last command again.
      - serious
-     - Neither reset touches a command toggle, so a ring reset gives the
-       core nothing to act on, and the hold level is gone. The ring node
+     - A ring reset alone touches no command toggle, so it gives the core
+       nothing to act on, and the hold level is gone. Both resets together
+       clear the toggle (R61), and there the core follows by the lengths
+       of its synchronizers, not by a report that can go stale. The ring node
        keeps the command word in a register of its own until the core's
        toggle has come back.
      - The review's random simulation, outside the repository, found the
@@ -728,11 +732,51 @@ in the routed database of run 040.
        registers through one or two of them, and setup at SS was -146.7 ps on
        the extracted routed database against +0.19 ps at global route.
      - serious
-     - Open. The cells serve functional hold endpoints (``finish_member1``)
-       and scan inputs alike, whose hold requirements at FF are over 320 ps,
-       and hold 78 to 97 ps more than those need on the routed parasitics.
-       Why the requirements are that large, and the change between global
-       and detailed route, are still to be read; the fix belongs before
-       routing.
-     - Run 040 (``runs/040_ring_mend_route.rst``); the next run's setup on
-       the extracted routed database.
+     - The "required" figures over 320 ps are arrival times that include
+       the clock network's 300 ps. Without the cells, hold slack at FF on
+       the routed parasitics would be +13 to +30 ps on the functional
+       inputs and -4 to +25 ps on the scan inputs. The cells went in for the scan inputs at the clock
+       stage's estimates and took the functional loads with them. Global
+       route's repair reported +0.19 ps before its own hold cells and
+       legalization, while its written database held -71.7 ps on this
+       path, and extraction added 67 ps to the data path. The clock stage
+       now gives each failing scan input its own delay cells at the pin,
+       both repair stages aim setup 30 ps above zero and keep that much
+       when they add hold cells, and a check after global route measures
+       timing again and repairs setup once more where it fails.
+     - Run 040 (``runs/040_ring_mend_route.rst``) for the cause; run 041
+       for the fix, through global route.
+   * - R61
+     - In four-state simulation, with both resets low for 40 ring cycles at
+       power-up, the ring node's command toggle and the core's stay unknown,
+       because no reset sets the first and the core's follows it. Every
+       command is then answered with status 1 (a read of ``ID`` gives
+       ``81 00 00000000``) and ``CONFIG`` stays 64. A first fix, which
+       cleared the toggle under a one-cycle flag and gave the toggle one
+       more synchronizer flop than the flag, let a short core reset inside a
+       ring reset replay the held write, missed the flag with a core clock
+       slower than the ring's, left the toggles unknown at power-up with a
+       50 ns core clock, and added a core cycle to every answer.
+     - serious
+     - Seeing both resets, the ring node raises a clear request and holds
+       it. A copy of the request through a synchronizer that is cleared in
+       the core's reset is the acknowledge, and the ring node clears its
+       toggle and drops the request only when that acknowledge comes back
+       while the request stands. The core follows, and executes nothing,
+       while its own copy of the request is high and for four cycles after
+       it falls, and the node hands no command over until the acknowledge
+       has fallen (interface, Resets).
+     - ``checks/fourstate.sh``, whose second bench sends the power-up case
+       and checks the answers (it fails on the RTL before the fix, with
+       status 1 to all three commands); ``checks/fourstate_netlist.sh`` on
+       the synthesized and final netlists in ``make own-checks`` and on the
+       placed netlist in CI (it fails on run 040's placed netlist); the
+       handover testbench's ``joint_reset`` run, 270 joint resets in three
+       arrangements at core clocks of 1, 21 and 50 ns (it fails on the
+       first fix at its third trial); three reviews by four-state simulation
+       of the whole block at core clocks of 1 to 100 ns against the ring's
+       10 ns, the last of about 5,000 reset arrangements, which found no
+       command run without a handover, none run twice and no status that
+       disagrees with execution, and found that a ring reset starting
+       within the ring domain's view of a core reset counts as both
+       (interface, Resets).

@@ -39,7 +39,9 @@ coding while ``ring_clk`` is stopped, and the ring node keeps passing packets
 while ``core_clk`` is stopped. A command for this block then waits in the
 node until ``core_clk`` runs again, and the node drops every packet that
 arrives while it waits, so the master should send this block no command while
-its ``core_clk`` is stopped. Both resets are applied together at power-up.
+its ``core_clk`` is stopped. At power-up both resets must be low together,
+with both clocks running, for at least four cycles of the slower clock, so
+that the ring node clears its command toggle and the core takes it.
 
 The block's port budgets count from the mean arrival of each clock at its
 registers, not from its clock port. The latency from the clock port to the

@@ -261,9 +261,9 @@ crosses to the core and its response crosses back through two-flop
 synchronizers, and a write is answered one core cycle after it acts. The
 next node takes the first response byte at most six ``ring_clk`` cycles plus
 three ``core_clk`` cycles (four for a write) after the edge that took the
-command's last byte (testbench figure ``ring_response_cycles``), which is
-seven ring cycles for a read with both clocks at 100 MHz. A master time-out
-of twelve ``ring_clk`` cycles for each node on the ring plus four
+command's last byte (testbench figure ``ring_response_cycles``), which is at
+most nine ring cycles for a read with both clocks at 100 MHz. A master
+time-out of twelve ``ring_clk`` cycles for each node on the ring plus four
 ``core_clk`` cycles bounds the wait.
 
 .. list-table::
@@ -277,7 +277,8 @@ of twelve ``ring_clk`` cycles for each node on the ring plus four
      - not ready, nothing was executed: the core is in reset, or it has not
        yet answered a command that the node handed over before a ring reset
        (at most four ``core_clk`` cycles plus three ``ring_clk`` cycles after
-       that handover)
+       that handover), or the ring node is clearing its command toggle after
+       both resets (Resets)
    * - 2
      - no register at this address, nothing was changed
 
@@ -364,15 +365,16 @@ samples ``ring_rst_n`` low.
      - the packet in flight is dropped without an answer, and
        ``ring_out_valid`` is low
    * - both
-     - as above
-     - as above
+     - as above, and the core takes the cleared command toggle without
+       executing a command
+     - as above, and the command toggle is cleared
 
-Neither reset clears a command or response toggle. In reset the core
-follows the ring node's command toggle without executing the command and
-loads a response with status 1, and the ring node waits for the core's toggle
-in every case. The status of an answer therefore tells whether the command
-ran: status 1 means that nothing was executed, and status 0 that the command
-was executed once. A core reset of any length neither replays the last
+A reset of one domain alone changes no command or response toggle. In reset
+the core follows the ring node's command toggle without executing the
+command and loads a response with status 1, and the ring node waits for the
+core's toggle in every case. The status of an answer therefore tells whether
+the command ran: status 1 means that nothing was executed, and status 0 that
+the command was executed once. A core reset of any length neither replays the last
 command nor sends a response that was not asked for.
 
 The first frame after a core reset starts with the next pixel accepted. A
@@ -389,5 +391,17 @@ Bytes on the first two ``ring_clk`` edges that sample
 ``ring_rst_n`` high are dropped. A packet whose first byte comes on the third
 such edge or later is received as usual, and a command for this node is
 answered with status 1 until the core has answered a command handed over
-before the reset (Register ring). At power-up both resets must be applied
-with both clocks running, so that the core's toggle takes the ring node's.
+before the reset (Register ring).
+
+The ring domain sees the core in reset until up to three ``ring_clk``
+cycles after the core's internal reset ends, which is two ``core_clk``
+cycles after ``core_rst_n`` rises, so a ring reset that starts within that
+time meets the core's reset there. When the ring domain sees both its own
+reset and the core's, the ring node asks the core to follow, holds the
+request until the core acknowledges it, and only then clears its command
+toggle. The core follows while the request stands and for four ``core_clk``
+cycles after it falls, so the clearing neither runs nor replays a command,
+whatever the two clock periods. Until the acknowledge has fallen again, a
+command for this node is answered with status 1. At power-up both resets
+must be low together, with both clocks running, for at least four cycles of
+the slower clock, which sets both toggles.

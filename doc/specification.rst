@@ -377,9 +377,16 @@ words are held while their toggles cross:
   toggle follows the command toggle without executing, and a pending command
   gets a response with status 1. A command that arrives while the ring node
   sees the reset is answered with status 1 at once.
-* Neither reset changes a toggle, so a ring reset leaves the core nothing to
-  act on and does not cross. The core's reset at power-up aligns the two
-  toggles.
+* A reset of one domain alone changes no toggle, so a ring reset alone
+  leaves the core nothing to act on. When the ring node sees both its own
+  reset and the core's, it raises a clear request and holds it. A copy of
+  the request whose synchronizer is cleared in the core's reset is the
+  acknowledge, and the ring node clears its command toggle and drops the
+  request only when that acknowledge comes back while the request stands. A
+  new request waits for the acknowledge to fall. The core follows the toggle
+  while its own copy of the request is high and for four cycles after it
+  falls, so it takes the cleared toggle without executing on any clock. This
+  sets both toggles at power-up.
 
 Clock gates (``clock_gate``, an ICG cell with test enable) gate each
 ``lift_l25`` engine, each lane and the packer, and each SRAM macro. Synthesis

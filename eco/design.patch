@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -1,32 +1,32 @@
+@@ -1,33 +1,33 @@
  {
    "top": "harbinger_enc",
    "files": [
@@ -24,6 +24,7 @@
 -    "rtl/rev_buffer.v",
 -    "rtl/ring_node.v",
 -    "rtl/sync_bit.v",
+-    "rtl/sync_bit_clear.v",
 -    "rtl/sram_256x32.v",
 -    "rtl/tree_map_component.v",
 -    "rtl/tree_map.v",
@@ -50,6 +51,7 @@
 +    "build/zt/rtl/rev_buffer.v",
 +    "build/zt/rtl/ring_node.v",
 +    "build/zt/rtl/sync_bit.v",
++    "build/zt/rtl/sync_bit_clear.v",
 +    "build/zt/rtl/sram_256x32.v",
 +    "build/zt/rtl/tree_map_component.v",
 +    "build/zt/rtl/tree_map.v",
@@ -59,7 +61,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -56,30 +56,30 @@
+@@ -57,30 +57,30 @@
    "bench": {
      "top": "harbinger_enc_tb",
      "files": [

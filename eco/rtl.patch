@@ -81,7 +81,7 @@
  
    genvar lane;
  
-@@ -579,7 +579,8 @@
+@@ -604,7 +604,8 @@
    wire [11:0] descriptor_stripe_rows;
  
    binarizer #(

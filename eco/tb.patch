@@ -9,7 +9,7 @@
  
    localparam logic [6:0] ADDRESS_ID = 7'h00;
    localparam logic [6:0] ADDRESS_CONFIG = 7'h01;
-@@ -858,6 +858,8 @@
+@@ -890,6 +890,8 @@
        fail($sformatf("%s holds %0d pixels and %0d words, more than the bench stores", name, pixel_total, expect_total));
      else if (case_lanes != LANES)
        fail($sformatf("%s was made for %0d lanes", name, case_lanes));
@@ -18,7 +18,7 @@
    endtask
  
    // transfers with a line error
-@@ -1575,6 +1577,15 @@
+@@ -1607,6 +1609,15 @@
      check_frames_register();
    endtask
  
@@ -34,7 +34,7 @@
    task automatic test_workload();
      real rate;
  
-@@ -1601,6 +1612,8 @@
+@@ -1633,6 +1644,8 @@
          watchdog_cycles = 1000000;
          run_case(test);
          check_frames_register();

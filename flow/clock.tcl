@@ -121,6 +121,11 @@ estimate_parasitics -placement
 
 # the ring's 300 ps of hold uncertainty costs few cells with the HB delay cells, which the platform bars
 unset_dont_use [get_lib_cells */HB*]
+
+# Setup repair aims 30 ps above zero, and hold repair may not take setup below that, because
+# from global route to the extraction of run 040 the data path of the tree map's size registers
+# grew by 67 ps at SS.
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup
 
 # The ring's hold paths need some seven delay cells each. repair_timing put them right after the
@@ -183,6 +188,34 @@ foreach endpoint [all_registers -clock ring_clk -data_pins] {
   incr ring_pins
 }
 puts "clock: $ring_cells ring hold cells before $ring_pins pins"
+
+# Scan inputs get their delay cells at the pin, on a net of their own. Left to repair_timing, a
+# flop whose output feeds both the next scan input and logic got its cells on the shared net:
+# in run 040, 112 to 146 ps at SS on the tree map's select registers ahead of fourteen cells of
+# logic, and -146.7 ps of setup after routing.
+# The slacks are read in one pass before any cell goes in, since each insertion would make the
+# next read update the timing.
+set scan_delay 40.0
+set scan_cells 0
+set scan_pins 0
+set scan_needs {}
+foreach endpoint [all_registers -clock core_clk -data_pins] {
+  if {[get_property $endpoint lib_pin_name] ne "SI"} continue
+  set slack [slack $endpoint min]
+  if {$slack >= $margin} continue
+  lappend scan_needs $endpoint [expr {int(ceil(($margin + 5.0 - $slack) / $scan_delay))}]
+}
+foreach {endpoint count} $scan_needs {
+  lassign [center [[sta::sta_to_db_pin $endpoint] getBBox]] x y
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $endpoint] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold_$scan_cells -net_name scan_hold_net_$scan_cells
+    incr scan_cells
+  }
+  incr scan_pins
+}
+puts "clock: $scan_cells scan hold cells before $scan_pins scan inputs"
 
 # One call of repair_timing passes once over the failing endpoints and adds one cell to each,
 # and stops early when it backs out a cell, so it is called until hold stops improving.

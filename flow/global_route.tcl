@@ -20,3 +20,6 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 set ::env(DONT_USE_CELLS) [lsort -unique $barred]
 puts "global_route: [llength $::env(DONT_USE_CELLS)] cells barred, HB delay cells free"
+
+# as at the clock stage, setup repair aims 30 ps above zero and hold cells keep that much
+set ::env(SETUP_SLACK_MARGIN) 30

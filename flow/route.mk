@@ -2,6 +2,7 @@ include flow/config.mk
 
 # global route: layer capacities and clock layers, then repair at global-route parasitics
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_check.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route; global route's stage has found and kept the access points of every pin,

@@ -44,6 +44,10 @@ module harbinger_enc #(
   wire core_in_reset_sync;
   wire command_toggle;
   wire command_toggle_sync;
+  wire clear_request;
+  wire clear_request_sync;
+  wire clear_ack;
+  wire clear_ack_sync;
   wire [39:0] command_data;
   wire response_toggle;
   wire response_toggle_sync;
@@ -73,6 +77,28 @@ module harbinger_enc #(
     .data_out(command_toggle_sync)
   );
 
+  sync_bit u_clear_request_sync (
+    .clk(core_clk),
+    .data_in(clear_request),
+    .data_out(clear_request_sync)
+  );
+
+  // The acknowledge is a second copy of the request whose synchronizer is
+  // cleared in the core's reset, so it never answers with a sample from
+  // before a reset.
+  sync_bit_clear u_clear_ack (
+    .clk(core_clk),
+    .reset(core_reset),
+    .data_in(clear_request),
+    .data_out(clear_ack)
+  );
+
+  sync_bit u_clear_ack_sync (
+    .clk(ring_clk),
+    .data_in(clear_ack),
+    .data_out(clear_ack_sync)
+  );
+
   sync_bit u_response_sync (
     .clk(ring_clk),
     .data_in(response_toggle),
@@ -95,6 +121,8 @@ module harbinger_enc #(
     .ring_out_valid(ring_out_valid),
     .core_in_reset_sync(core_in_reset_sync),
     .command_toggle(command_toggle),
+    .clear_request(clear_request),
+    .clear_ack_sync(clear_ack_sync),
     .command_data(command_data),
     .response_toggle_sync(response_toggle_sync),
     .response_data(response_data)
@@ -107,6 +135,7 @@ module harbinger_enc #(
     .clk(core_clk),
     .reset(core_reset),
     .command_toggle_sync(command_toggle_sync),
+    .clear_request_sync(clear_request_sync),
     .command_data(command_data),
     .response_toggle(response_toggle),
     .response_data(response_data),

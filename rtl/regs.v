@@ -5,6 +5,7 @@ module regs #(
   input clk,
   input reset,
   input command_toggle_sync,
+  input clear_request_sync,
   input [39:0] command_data,
   output response_toggle,
   output [33:0] response_data,
@@ -28,6 +29,7 @@ module regs #(
   localparam [31:0] ID_VALUE = 32'h48454E43;
   localparam [31:0] INFO_VALUE = {24'd0, REVISION[3:0], LANES[3:0]};
 
+  reg [3:0] follow_hold;
   reg toggle;
   reg written;
   reg [33:0] response;
@@ -38,11 +40,13 @@ module regs #(
   reg [15:0] frames;
 
   // held command from the ring domain, sampled only while a toggle is pending
+  // and the core is not following
+  wire following = reset | clear_request_sync | (|follow_hold);
   wire command_pending = command_toggle_sync != toggle;
   wire command_write = command_data[39];
   wire [6:0] command_address = command_data[38:32];
   wire [31:0] command_value = command_data[31:0];
-  wire execute = command_pending & ~written;
+  wire execute = command_pending & ~written & ~following;
 
   wire config_write = execute & command_write & (command_address == ADDRESS_CONFIG);
   wire config_refused = (command_value[11:0] == 12'd0) | (command_value[5:0] != 6'd0);
@@ -67,14 +71,22 @@ module regs #(
     endcase
   end
 
-  // handshake
-  // in reset the toggle follows the ring's without running the command, and
-  // reset never clears it, so a core reset shorter than a ring cycle replays
-  // nothing. A command caught by the reset is answered not-ready through the
-  // normal response path, and the ring node waits for that answer. A write is
-  // answered a cycle after it acts, with the register as it left it.
+  // following
+  // The core follows in reset, while the ring node's clear request stands,
+  // and four cycles after the request falls, which covers a cleared toggle
+  // that arrives a cycle after the request's fall.
   always @(posedge clk) begin
-    if (reset) begin
+    follow_hold <= {follow_hold[2:0], clear_request_sync};
+  end
+
+  // handshake
+  // While following, the toggle takes the ring's without running the command,
+  // and reset never clears it, so a core reset shorter than a ring cycle
+  // replays nothing. A command caught this way is answered not-ready through
+  // the normal response path, and the ring node waits for that answer. A
+  // write is answered a cycle after it acts, with the register as it left it.
+  always @(posedge clk) begin
+    if (following) begin
       toggle <= command_toggle_sync;
       written <= 1'b0;
       if (written)

@@ -7,6 +7,8 @@ module ring_node (
   output ring_out_valid,
   input core_in_reset_sync,
   output command_toggle,
+  output clear_request,
+  input clear_ack_sync,
   output [39:0] command_data,
   input response_toggle_sync,
   input [33:0] response_data
@@ -25,6 +27,7 @@ module ring_node (
   reg [2:0] send_count;
   reg [47:0] packet;
   reg toggle;
+  reg request;
   reg [39:0] command;
   reg [7:0] out_data;
   reg out_valid;
@@ -32,8 +35,10 @@ module ring_node (
   wire [7:0] header = packet[7:0];
   wire for_this_node = ~header[7] & (header[6:0] == 7'd0);
   wire response_seen = response_toggle_sync == toggle;
-  wire core_free = ~core_in_reset_sync & response_seen;
+  wire core_free = ~core_in_reset_sync & response_seen & ~request & ~clear_ack_sync;
   wire last_byte = receive_count == 3'd5;
+  wire both_in_reset = ring_reset & core_in_reset_sync;
+  wire clear_now = request & clear_ack_sync;
 
   // byte framing
   // a packet is six consecutive valid bytes. A gap drops a partial packet, so
@@ -119,18 +124,33 @@ module ring_node (
 
   // command handover
   // The command word has its own register, so the node can pass packets while
-  // the core may still read it. Neither reset touches the toggle: the core's
-  // toggle follows it in every core reset cycle, and a ring reset then leaves
-  // nothing for the core to act on. The packet register has no reset either,
-  // because state tracks its contents.
+  // the core may still read it. A reset of one domain alone leaves the toggle
+  // as it is. The packet register has no reset, because state tracks its
+  // contents.
   always @(posedge ring_clk) begin
-    if (~ring_reset & (state == DECIDE) & for_this_node & core_free) begin
+    if (clear_now) begin
+      toggle <= 1'b0;
+    end else if (~ring_reset & (state == DECIDE) & for_this_node & core_free) begin
       toggle <= ~toggle;
       command <= {packet[15:8], packet[47:16]};
     end
   end
 
+  // toggle clearing
+  // Seeing both domains in reset, the node asks the core to follow and clears
+  // the toggle only once the core's acknowledge comes back while the request
+  // still stands. The request is held until then, so a core on any clock sees
+  // it, and a new one waits for the last acknowledge to fall. This sets the
+  // toggle after power-up.
+  always @(posedge ring_clk) begin
+    if (clear_now)
+      request <= 1'b0;
+    else if (both_in_reset & ~clear_ack_sync)
+      request <= 1'b1;
+  end
+
   assign command_toggle = toggle;
+  assign clear_request = request;
   assign command_data = command;
   assign ring_out_data = out_data;
   assign ring_out_valid = out_valid;

@@ -45,13 +45,13 @@ reason = "scan is inserted by the flow after synthesis; the RTL leaves scan_in u
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.toggle", "u_regs.toggle"]
-reason = "command and response toggles, each through a two-flop sync_bit in the receiving domain"
+from = ["u_ring_node.toggle", "u_regs.toggle", "u_ring_node.request", "u_clear_ack.stage2"]
+reason = "command and response toggles, the ring node's clear request and its acknowledge, each through a two-flop synchroniser in the receiving domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2"]
-reason = "the core's reset crosses to the ring node as a level through a two-flop sync_bit; a ring reset touches neither toggle and does not cross"
+reason = "the core's reset crosses to the ring node as a level through a two-flop sync_bit; the ring reset itself does not cross"
 
 [[crossing]]
 scheme = "qualified"

@@ -1052,6 +1052,79 @@ module harbinger_enc_handover_tb;
     end
   endtask
 
+  // Both resets in one of three arrangements, after a write of 0xC0 that leaves its command in
+  // the ring node: a short core reset inside a ring reset, a short ring reset just after a core
+  // reset, and a core reset across the ring reset's release. The core reset returns CONFIG to
+  // 64, so a run of the held write shows as 0xC0.
+  task automatic joint_reset_trial(input int arrangement, input string label);
+    int ring_low;
+    int core_cycles;
+    int lead;
+
+    register_write(ADDRESS_CONFIG, 32'h80);
+    register_write(ADDRESS_CONFIG, 32'hC0);
+    @(negedge ring_clk);
+    while (ring_script.size() != 0)
+      @(negedge ring_clk);
+    wait_ring(2 + int'(random_below(3)));
+    core_cycles = 1 + int'(random_below(3));
+    ring_low = 2 + int'(random_below(12));
+    lead = int'(random_below(4));
+    case (arrangement)
+      0: begin
+        ring_rst_n = 1'b0;
+        fork
+          begin
+            wait_ring(ring_low + 4);
+            ring_rst_n = 1'b1;
+          end
+          begin
+            wait_ring(1 + int'(random_below(ring_low + 2)));
+            #(random_below(1000) * ring_period / 1000.0);
+            core_rst_n = 1'b0;
+            #(core_cycles * core_period);
+            core_rst_n = 1'b1;
+          end
+        join
+      end
+      1: begin
+        core_rst_n = 1'b0;
+        #((core_cycles + 1) * core_period);
+        core_rst_n = 1'b1;
+        #(random_below(1000) * lead * ring_period / 1000.0);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        wait_ring(1 + int'(random_below(2)));
+        ring_rst_n = 1'b1;
+      end
+      default: begin
+        ring_rst_n = 1'b0;
+        wait_ring(ring_low);
+        #(random_below(1000) * ring_period / 1000.0);
+        core_rst_n = 1'b0;
+        wait_ring(lead);
+        ring_rst_n = 1'b1;
+        #(core_cycles * core_period);
+        core_rst_n = 1'b1;
+      end
+    endcase
+    commands_done = 0;
+    wait_ring(4);
+    register_expect(ADDRESS_CONFIG, 32'd64, label);
+  endtask
+
+  // at core_clk 1, 21 and 50 ns, each arrangement at random lengths and phases
+  task automatic test_joint_reset();
+    real periods [3] = '{1.0, 21.0, 50.0};
+
+    foreach (periods[index]) begin
+      core_period = periods[index];
+      wait_ring(10);
+      for (int trial = 0; trial < 90 && !failed; trial++)
+        joint_reset_trial(trial % 3, $sformatf("after joint reset trial %0d, arrangement %0d, core_clk %0.0f ns", trial, trial % 3, core_period));
+    end
+  endtask
+
   // sequence
   initial begin
     string test;
@@ -1094,6 +1167,11 @@ module harbinger_enc_handover_tb;
         core_offset = 1.3;
         watchdog_ns = 1000000.0;
       end
+      "joint_reset": begin
+        core_period = 1.0;
+        core_offset = 0.3;
+        watchdog_ns = 5000000.0;
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
       end
@@ -1108,6 +1186,7 @@ module harbinger_enc_handover_tb;
       "ring_reset_pass": test_ring_reset_pass();
       "ring_reset_sweep": test_ring_reset_sweep();
       "ring_reset_busy": test_ring_reset_busy();
+      "joint_reset": test_joint_reset();
       default: ;
     endcase
 

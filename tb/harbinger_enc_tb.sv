@@ -582,6 +582,8 @@ module harbinger_enc_tb;
   // give it, the register is read back at once; busy may change in between, so STATUS is
   // compared on its error bits.
   task automatic write_reply_check(input logic [6:0] address, input logic [31:0] data, input logic [31:0] value);
+    logic [47:0] request;
+    logic [47:0] reply;
     logic [31:0] after;
     logic [31:0] mask;
 
@@ -591,8 +593,17 @@ module harbinger_enc_tb;
       after = {24'h0, 4'(REVISION), 4'(LANES)};
     else if (address == ADDRESS_CONFIG && data[11:0] != 12'd0 && data[5:0] == 6'd0)
       after = {20'h0, data[11:0]};
-    else
-      register_access(1'b0, address, 32'h0, 8'h80, after);
+    else begin
+      request = command(0, 1'b0, address, 32'h0);
+      ring_exchange(request, reply);
+      if (failed)
+        return;
+      if (reply[15:0] != {request[15:8], 8'h80}) begin
+        fail($sformatf("read of register %h after a write: expected header 80 byte1 %h, got %s", address, request[15:8], packet_text(reply)));
+        return;
+      end
+      after = reply[47:16];
+    end
     mask = address == ADDRESS_STATUS ? 32'h0000_0007 : 32'hFFFF_FFFF;
     if (!failed && (value & mask) != (after & mask))
       fail($sformatf("write of %h to register %h: reply data %h, the register holds %h", data, address, value, after));

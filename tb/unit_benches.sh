@@ -51,6 +51,7 @@ runs=(
   "harbinger_enc_handover_tb +test=ring_reset_pass"
   "harbinger_enc_handover_tb +test=ring_reset_sweep"
   "harbinger_enc_handover_tb +test=ring_reset_busy"
+  "harbinger_enc_handover_tb +test=joint_reset"
 )
 
 start=$SECONDS

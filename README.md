@@ -47,151 +47,64 @@ difference, and the known weaknesses. Release 1.0 builds from
 ## Release 1.1 (in progress)
 
 Release 1.1 is to take each revision to at most 90.0 mW on the workload run
-(the locked goal `power_mw`), with the function, bitstream, outline, pins and
-every other limit unchanged. It is not built to GDS or signed off yet, so
-release 1.0 remains the signed-off release, and the targets table below
-still gives release 1.0's figures.
+(the locked goal `power_mw`) and to carry the mends of the register ring and
+the pixel port, with the function, bitstream, outline, pins and every other
+limit unchanged. It is not laid out and signed off yet, so release 1.0
+remains the signed-off release, and the targets table below gives release
+1.0's figures, which rest on the RTL before commit `0d28a9e`.
 
-Done so far:
+Its design, in this commit:
 
-- The record of release 1.0's power before any change (run 031): power by
-  group and unit from its rebuilt final database, register hold shares and
-  SRAM accesses of the workload run (`make activity`, `make power-report`).
-- The plan in the specification (Clock gating), with its estimates: SRAM
-  gates 18.3 mW, register gates up to 10.8 mW. Review findings R42 to R46
-  (found before the plan was written) and R47 to R58 (a review of the
-  written plan) are entered, each with its test or run.
-- The changes: each SRAM wrapper gates its macro's clock with the chip
-  enable, synthesis adds a clock gate to every group of eight or more
-  flip-flops with one load enable (331 in the trial), every gate takes its
-  test enable from `test_mode`, and the clock stage hangs each SRAM gate
-  where the macro's leaf buffer stood. New checks: `checks/gate_reset.py`
-  (no register with a priority reset behind a gate of synthesis),
-  `eco/zt_gates.py` (revision 1 keeps every flip-flop's gate) and
-  `checks/workload.py` (the workload stays release 1.0's), each seen to
-  reject a bad input.
-- A trial of the gated netlist through global route (run 032): 100,316
-  synthesized cells (126,109), no overflow, setup +0.2 ps and hold +20 ps
-  after repair, the scan shift, equivalence, crossings and every CI check on
-  the placed database passing.
-- The LEF abstract obstructs M8 over the block (review R41); `make views`
-  and `make views-check-bad` on release 1.0's rebuilt final database passed
-  it and rejected both broken copies (run 031).
-- The gated netlist through detailed route in the project's build folder
-  (run 034, the tree builder's own balance): no router violation left, 654,621
-  um of wire (707,139 in release 1.0), 45.5 GB at the router's peak. The
-  ECO stage stopped on it with `GRT-0703` when the setup repair took out a
-  hold cell before an SRAM pin. The stage now repairs setup without buffer
-  removal, and runs further rounds from the round before while its
-  extraction leaves a violation (commit `6069ef3`): on a copy of run 034's
-  routed database, round 1 ended at setup -4.8 ps and round 2 at +10.1 ps,
-  hold +5.4 ps, with no router marker. Run 034's final stage and sign-off
-  were not run.
-- A balance step in the clock stage after the tree builder
-  (`flow/clock_balance.tcl`, run 035): each gate branch moves up the buffers
-  above it or gets small delay cells ahead of it, toward the median
-  register's latency. On the same placed database the register latency's
-  spread at SS fell from 150.8 to 99.0 ps, its deviation from 30.1 to
-  12.2 ps, the registers on port paths came within 23.2 ps of the mean
-  (39.2), and the SRAMs within +2.8 to +55.3 ps (+16.1 to +91.0). At
-  global route, repair left setup +0.5 ps and hold +16.5 ps with 380 hold
-  buffers (run 032: +0.2 ps, +20.0 ps, 729).
+- Clock gating (specification, Clock gating, reviewed as R41 to R58): each
+  SRAM wrapper gates its macro's clock with the chip enable, synthesis adds a
+  clock gate to every group of eight or more flip-flops with one load enable,
+  every gate takes its test enable from `test_mode`, and the clock stage
+  hangs each SRAM gate where the macro's leaf buffer stood and balances the
+  gate branches toward the median register latency
+  (`flow/clock_balance.tcl`). Checks: `checks/gate_reset.py`,
+  `eco/zt_gates.py` and `checks/workload.py`, each seen to reject a bad input.
+- The register ring and the pixel port (interface, Register ring and
+  Resets; reviews R6, R18, R20, R59 and R61): a write is answered with the
+  register as the write left it, a frame takes the stripe height with its
+  first pixel, the ring node keeps the command word in a register of its
+  own and waits for the core's answer in every case, a reset of one domain
+  alone touches no command toggle, and both resets together clear the ring
+  node's command toggle through a request that the core acknowledges, so
+  that both toggles are set after power-up, also in four-state simulation.
+- The layout flow: the ring's hold cells are spread along rays from their
+  pins, each failing scan input gets its delay cells at the pin on a net of
+  its own, the clock stage and global route repair setup to 30 ps and keep
+  that much when they add hold cells, a check after global route measures
+  timing again (R60), and the ECO stage moves register clock pins that fail
+  clock slew to a nearer leaf.
 
-- Revision 1's ECO on the gated base (run 036): its planner found no load
-  condition for the binarizer's member-code registers, which synthesis had
-  put behind a register gate. Synthesis now keeps those 41 flip-flops out of
-  the register gates (commit `30436b7`), and `eco/zt_gates.py` pairs the
-  flip-flops that synthesis leaves unnamed (commit `9b97118`). On the new
-  netlists the planner adds 136 cells and removes 53, and its edit matches
-  revision 1.
+Results so far:
 
-- Both gated revisions from an empty build folder through sign-off (run
-  037, a clean clone of `922cf45`): 63.99 mW on the workload run for the
-  base revision and 64.35 mW for revision 1 (release 1.0: 100.23 and
-  100.56), setup +3.9 ps and hold +5.1 ps, IR drop 1.23% on VDD, 0 router
-  markers, DRC and LVS passing, both own-check sets passing, and revision 1's
-  ECO at 136 added cells and 0 moved. Both runs end `SIGNOFF FAIL` on three
-  items, listed in `signoff/pending`: the pixel port's 72 skid registers
-  69.6 ps from the clock's mean (limit 50), on a register gate below eight
-  of the tree builder's delay buffers that the balance step cannot reach;
-  clock-pin slew at TT of 64.1 ps (limit 60) at nine flip-flops of one
-  `lift_l25` engine; and revision 1's setup, -81.2 ps on six member-code
-  endpoints whose launching register sits on the same late branch.
+- Both gated revisions went through sign-off once on the RTL before the ring
+  mends (run 037): 63.99 mW on the workload run for the base revision and
+  64.35 mW for revision 1 (release 1.0: 100.23 and 100.56), IR drop 1.23% on
+  VDD, DRC and LVS passing, revision 1's ECO at 136 added cells. Three items
+  failed there and stay in `signoff/pending` until a layout of this RTL
+  measures them: the pixel port's skid registers 69.6 ps from the clock's
+  mean (limit 50), clock-pin slew at TT of 64.1 ps (limit 60) in one
+  `lift_l25` window, and revision 1's setup (-81.2 ps).
+- On this commit's RTL, sign-off's own bench check passes all 16 items on the
+  locked testbench, and its coverage and mutant checks pass (`make
+  zt-bench` for revision 1); the handover testbench passes its seven runs,
+  and the four-state checks pass on the RTL (`checks/fourstate.sh`).
+- Run 041, this commit's RTL and flow from an empty build folder, is the
+  layout of record for the release; its stages are listed in
+  `runs/README.rst` as they finish.
 
-- Fixes of the first two items, tried on run 037's databases (run 038):
-  the balance step now feeds a late branch that has no net in reach from
-  further up the tree through one delay cell beside its pin (commit
-  `36f4bdb`), which brings the skid registers from 68.7 ps to 11.4 ps after
-  the mean at the clock stage; and the ECO stage moves register clock pins
-  over 55 ps at SS to a nearer leaf or to a copy of their leaf buffer. The
-  rebuild of the project's build folder with the feed passed global route
-  (setup +2.2 ps, hold +20.0 ps, no overflow); its detailed route was
-  killed for memory when a trial ran beside it.
-
-- Four faults of the register ring and the pixel port, mended in the RTL
-  (commits `0d28a9e` and `7a91c3e`, listed under Targets and results): a
-  write answered with its own data, a frame right behind a height change
-  coded at the old height, a command answered not-ready around a core reset
-  that still ran, and a ring reset that made the core run another node's
-  passing packet. The locked testbench (copied unchanged) failed four runs on
-  the previous RTL and passes all twelve; the new handover testbench
-  (`tb/harbinger_enc_handover_tb.sv`, run by `bash tb/unit_benches.sh`)
-  fails five runs on the previous RTL, each on its own fault, and passes six
-  on the mended RTL in both revisions. A first mend of the ring reset, which
-  held the core in step by a four-phase level, was dropped before layout
-  after a review found a replay (run 039). The interface, the specification,
-  the integration notes, the bitstream and review rows R6, R18 and R20 state
-  the mended behaviour and close the gaps that a reader of the interface had
-  to guess.
-- Sign-off's bench build fails on the locked testbench (see Tools), so every
-  sign-off run lists the bench's checks as `tool:` rows, and
-  `checks/standin.sh` stands in for them. On the mended RTL it passed the
-  bench, coverage (99.06% of lines, 98.85% of branches) and mutants (28 of
-  30, 18 of 20 in control logic); the one new survivor, in the ring node's
-  command word, is caught by the handover testbench when planted
-  (`tb/README.rst`).
-- Known weakness: the ring node's command toggle has no reset, so a
-  four-state simulation that starts its flip-flops at X answers every
-  command with status 1. The interface requires both resets at power-up,
-  and the testbench and gate-level runs start from random values.
-- Run 039 rebuilt the mended base revision and was stopped at global route:
-  two gcells overflowed among the hold cells of the ring node, whose new
-  command register adds 41 ring-domain endpoints, each needing about eight
-  HB4xp67 cells for the ring clock's 300 ps of hold uncertainty. Revision 1's
-  planner was brought under its limits on that run's placement (120 cells
-  added of 150). The clock stage now spreads the ring hold cells along rays
-  from their pins, and a trial of that change on run 039's placement passed
-  global route with no overflow (894,825 um, setup +0.19 ps, hold +13.6 ps
-  after repair; `runs/039_ring_mend_rebuild.rst`).
-- Run 040 took that trial's database through detailed route: 0 violations
-  after 3 h 44 min at 12 threads (release 1.0: 1 h 44 min), 676,280 um,
-  42.8 GiB at the peak. On its extraction setup was -146.7 ps at SS
-  (+0.19 ps at global route), on the tree map's size registers, whose paths
-  pass through hold cells of 112 to 146 ps that the clock stage's hold
-  repair set on the launching flip-flop's output ahead of the logic. The ECO
-  stage's first round repaired to +1.4 ps on its estimates and moved 16
-  register clock pins of the `lift_l25` window that failed clock slew in run
-  037, but its scoped route did not converge (10, then 104 router markers)
-  and the run was stopped there (`runs/040_ring_mend_route.rst`). The
-  databases through the fill stage are in the build cache.
-
-Open: a layout of both revisions from the mended RTL through sign-off (the
-three items of run 037 with it; run 040 reached the ECO stage of the base
-revision, with the two causes above to mend first: hold cells on functional
-paths and the scoped ECO route), a recorded sign-off (`runs/signoff.csv`
-still holds release 1.0's figures), the views of revision 1, and the release
-run. The targets table below gives release 1.0's figures, which rest on the
-RTL before commit `0d28a9e`; no layout of the mended RTL has been signed off.
+Open: the layout of both revisions from this RTL through sign-off (run 041),
+revision 1's ECO on it, a recorded sign-off (`runs/signoff.csv` still holds
+release 1.0's figures), the views of revision 1 and the release run.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
 column names another run. Function figures are from commit `5f309e9`, the
-last RTL, testbench and model of release 1.0; on the RTL of commit
-`7a91c3e` the locked testbench passes all twelve runs (2.0 cycles per pixel,
-ring response within 6 cycles) and the stand-in's bench, coverage and
-mutant checks pass (`checks/standin.sh`, run 039). The documents' figures
-name their own runs. The block is flat, so its sign-off timing is flat
-timing.
+last RTL, testbench and model of release 1.0. The documents' figures name
+their own runs. The block is flat, so its sign-off timing is flat timing.
 
 ## Targets and results
 
@@ -211,8 +124,15 @@ tree. Changes since the freeze:
   a frame the stripe height at its first pixel, also when that pixel waited
   behind the previous frame's flush; `ring_node` keeps the command word in a
   register of its own and waits for the core's answer in every case, a core
-  reset included; neither reset touches a command toggle, so the ring reset's
-  level to the core and its synchronizer are gone.
+  reset included; a reset of one domain alone touches no command toggle, so
+  the ring reset's level to the core and its synchronizer are gone;
+- the command toggles after power-up, which stayed unknown in four-state
+  simulation so that every command was answered not ready: when the ring
+  node sees both resets it raises a clear request, which the core
+  acknowledges through a new synchronizer cleared in its reset
+  (`sync_bit_clear`), and only then clears its command toggle; the core
+  follows, and executes nothing, while the request stands and for four
+  cycles after it falls.
 
 | Target | Limit | Base revision | Revision 1 | Run |
 |---|---|---|---|---|
@@ -289,7 +209,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Register ring and pixel port: four faults at legal input, mended in one layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench and the documents have landed and pass; the layout of both revisions and their sign-off are open (run 039 stopped at global route; run 040 routed the base revision with 0 violations and stopped in the ECO stage, setup -146.7 ps before its repair and its route not converging) |
+| Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; the layout of both revisions and their sign-off are open (run 041) |
 | Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
@@ -300,38 +220,29 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog
 and Python 3.11 with NumPy. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
-Sign-off's bench build stops on the locked testbench: Verilator 5.046 with
-both `--output-groups 4` and `--output-split-cfuncs 1000` writes a
-declaration of the recursive `register_access` task outside its class, and
-g++ rejects it (either option alone builds). The bench, coverage, mutants,
-gate-level, power and IR checks and the two goals that rest on the bench
-therefore fail in every sign-off run, each listed as a `tool:` row in
-`signoff/pending`, so no run can end `SIGNOFF PASS` until the command is
-mended; signoff 1.6d still stops the same way (run 040).
-`checks/standin.sh` stands in: it runs those checks with g++ given
-`-fpermissive` and requires each to pass; CI runs it for the bench, coverage
-and mutants, and `make signoff` for all of them on both revisions. It failed
-the bench on the RTL before commit `0d28a9e`, as it must.
+Sign-off runs every check itself, the testbench's included: the locked
+testbench calls its register task once per access, which sign-off's bench
+build compiles.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks and their stand-in (`checks/standin.sh`), the unit benches and the handover testbench, the four-state reset check and the model's checks beside the flow through placement, then the early sign-off on the placed database, the floorplan check with its bad input and the scan shift |
-| `bash tb/unit_benches.sh` | unit benches of `coder_lane` and `lift_l25` against the model, and the handover testbench of the whole block (a frame behind a height change, core resets around a write, a ring reset with another node's packet passing) |
-| `checks/standin.sh CONFIG OUT CHECK...` | sign-off's checks that rest on the testbench, run with g++ given `-fpermissive` (see Tools); `make standin` runs them on both revisions |
+| `bash .ci/run` | the test command: RTL lint, the sign-off's lock, design, bench, mutant and coverage checks, the unit benches and the handover testbench, the four-state checks and the model's checks beside the flow through placement, then the early sign-off on the placed database, the floorplan check with its bad input, the scan shift and the four-state check on the placed netlist |
+| `bash tb/unit_benches.sh` | unit benches of `coder_lane` and `lift_l25` against the model, and the handover testbench of the whole block (a frame behind a height change, core resets around a write, a ring reset with another node's packet passing, both resets in three arrangements at three core clocks) |
 | `bash checks/lint.sh` | both Yosys front ends: multiple drivers, loops, latches |
 | `python3 model/check.py` | reference model: round trips, bounds, counts |
 | `python3 model/cases.py` | regenerates the testbench vectors in `tests/cases/` |
 | `python3 model/efficiency.py` | bits per pixel of the bitstream on five inputs |
 | `make place` | synthesis, floorplan and global placement |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, the repair on the routed database, final database and GDS |
-| `make signoff` | every stage of both revisions from the committed files: the base revision's whole sign-off with its own checks beside it (`make own-checks`: scan shift on the final netlist, four-state, floorplan at both stages, cell mix) and revision 1's ECO, final stage and own checks (`make zt-own-checks`), then revision 1's whole sign-off; `SIGNOFF_ARGS=--record` records the figures; `make signoff-base` signs off the base revision alone |
+| `make signoff` | every stage of both revisions from the committed files: the base revision's whole sign-off with its own checks beside it (`make own-checks`: scan shift on the final netlist, four-state on the RTL and on the synthesized and final netlists, floorplan at both stages, cell mix) and revision 1's ECO, final stage and own checks (`make zt-own-checks`), then revision 1's whole sign-off; `SIGNOFF_ARGS=--record` records the figures; `make signoff-base` signs off the base revision alone |
 | `make views REVISION=base` | the hand-off views of a routed revision under `build/views/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode, pin order) and their checks; `make views-check-bad` shows each check failing on a broken copy |
 | `make zt-rtl`, `make zt-bench` | revision 1 (zero-tree signaling): the frozen tree with the patches of `eco/` under `build/zt/`, and the sign-off's function checks on it |
 | `make zt-synth`, `make zt-eco`, `make zt-final`, `make zt-slack` | revision 1's synthesis, its ECO on the base revision's routed database, its final database and GDS, and the slack of its changed registers; `make zt-check-bad` shows the edit's checks failing on a broken correction |
 | `make report-place`, `make report-cts`, `make report-clock` | timing, congestion, clock latencies and a picture at each stage |
-| `bash checks/fourstate.sh` | four-state reset check in Icarus |
+| `bash checks/fourstate.sh` | four-state checks in Icarus on the RTL: no unknown control output after each reset, and the answers to the first commands after the power-up resets |
+| `checks/fourstate_netlist.sh DB.odb`, `make fourstate-netlist` | the answers after the power-up resets on a database's netlist, every flip-flop starting unknown |
 | `make activity` | register hold shares and SRAM accesses of the workload run, from the RTL |
 | `make power-report POWER_ODB=...` | power by group, unit and clock branch of a database, on a gate-level run of the workload (about 35 minutes) |
 | `make gate-reset` | no register with a priority reset behind a clock gate of synthesis, and the check's bad netlist |
