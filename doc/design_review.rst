@@ -761,8 +761,10 @@ first version.
      - Seeing both resets, the ring node raises a clear request and holds
        it. A copy of the request through a synchronizer that is cleared in
        the core's reset is the acknowledge, and the ring node clears its
-       toggle and drops the request only when that acknowledge comes back
-       while the request stands. The core follows, and executes nothing,
+       toggle and its command word (to a read of ``ID``, so that a netlist
+       started from unknown values does not carry an unknown command) and
+       drops the request only when that acknowledge comes back while the
+       request stands. The core follows, and executes nothing,
        while its own copy of the request is high and for four cycles after
        it falls, and the node hands no command over until the acknowledge
        has fallen (interface, Resets).

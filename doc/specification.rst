@@ -381,12 +381,12 @@ words are held while their toggles cross:
   leaves the core nothing to act on. When the ring node sees both its own
   reset and the core's, it raises a clear request and holds it. A copy of
   the request whose synchronizer is cleared in the core's reset is the
-  acknowledge, and the ring node clears its command toggle and drops the
-  request only when that acknowledge comes back while the request stands. A
-  new request waits for the acknowledge to fall. The core follows the toggle
-  while its own copy of the request is high and for four cycles after it
-  falls, so it takes the cleared toggle without executing on any clock. This
-  sets both toggles at power-up.
+  acknowledge, and the ring node clears its command toggle and command word
+  and drops the request only when that acknowledge comes back while the
+  request stands. A new request waits for the acknowledge to fall. The core
+  follows the toggle while its own copy of the request is high and for four
+  cycles after it falls, so it takes the cleared toggle without executing on
+  any clock. This sets both toggles at power-up.
 
 Clock gates (``clock_gate``, an ICG cell with test enable) gate each
 ``lift_l25`` engine, each lane and the packer, and each SRAM macro. Synthesis

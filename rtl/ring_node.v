@@ -130,6 +130,7 @@ module ring_node (
   always @(posedge ring_clk) begin
     if (clear_now) begin
       toggle <= 1'b0;
+      command <= 40'd0;
     end else if (~ring_reset & (state == DECIDE) & for_this_node & core_free) begin
       toggle <= ~toggle;
       command <= {packet[15:8], packet[47:16]};
@@ -141,7 +142,8 @@ module ring_node (
   // the toggle only once the core's acknowledge comes back while the request
   // still stands. The request is held until then, so a core on any clock sees
   // it, and a new one waits for the last acknowledge to fall. This sets the
-  // toggle after power-up.
+  // toggle after power-up, and the command word with it, as a read of ID,
+  // which a netlist simulated from unknown values needs.
   always @(posedge ring_clk) begin
     if (clear_now)
       request <= 1'b0;

@@ -130,7 +130,8 @@ tree. Changes since the freeze:
   simulation so that every command was answered not ready: when the ring
   node sees both resets it raises a clear request, which the core
   acknowledges through a new synchronizer cleared in its reset
-  (`sync_bit_clear`), and only then clears its command toggle; the core
+  (`sync_bit_clear`), and only then clears its command toggle and command
+  word; the core
   follows, and executes nothing, while the request stands and for four
   cycles after it falls.
 
