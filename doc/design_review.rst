@@ -744,8 +744,9 @@ first version.
        both repair stages aim setup 30 ps above zero and keep that much
        when they add hold cells, and a check after global route measures
        timing again and repairs setup once more where it fails.
-     - Run 040 (``runs/040_ring_mend_route.rst``) for the cause; run 041
-       for the fix, through global route.
+     - Run 040 (``runs/040_ring_mend_route.rst``) for the cause. Run 041:
+       setup +18.5 ps and hold +19.6 ps on the written global-route
+       database, measured by the new check; the routed figures are open.
    * - R61
      - In four-state simulation, with both resets low for 40 ring cycles at
        power-up, the ring node's command toggle and the core's stay unknown,

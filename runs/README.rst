@@ -417,6 +417,15 @@ cells where so marked.
      - not run
      - n/a
      - 99,890 synthesized
+   * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set
+     - global route; detailed route stopped
+     - +18.5 (SS, global route, written database)
+     - 0
+     - +14.1 (FF, ``make report-grt``)
+     - 0 (global route)
+     - not run
+     - n/a
+     - 99,686 synthesized
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

@@ -92,12 +92,16 @@ Results so far:
   locked testbench, and its coverage and mutant checks pass (`make
   zt-bench` for revision 1); the handover testbench passes its seven runs,
   and the four-state checks pass on the RTL (`checks/fourstate.sh`).
-- Run 041, this commit's RTL and flow from an empty build folder, is the
-  layout of record for the release; its stages are listed in
-  `runs/README.rst` as they finish.
+- Run 041, the RTL of commit `24fccec` and this flow, through global route:
+  1,755 ring hold cells and 19,308 scan hold cells set at their pins, hold
+  repair at the clock stage on 4,211 endpoints (run 040: 22,291), and on
+  the written global-route database setup +18.5 ps and hold +19.6 ps with
+  no overflow (run 040: -71.7 ps on the path that failed after routing).
+  Its detailed route was stopped before it ended
+  (`runs/041_toggle_clear_layout.rst`).
 
-Open: the layout of both revisions from this RTL through sign-off (run 041),
-revision 1's ECO on it, a recorded sign-off (`runs/signoff.csv` still holds
+Open: the layout of both revisions from this RTL through sign-off (run 041
+from its detailed route on), revision 1's ECO on it, a recorded sign-off (`runs/signoff.csv` still holds
 release 1.0's figures), the views of revision 1 and the release run.
 
 The figures in this README come from the release run, whose databases are
@@ -210,7 +214,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; the layout of both revisions and their sign-off are open (run 041) |
+| Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; the layout of both revisions and their sign-off are open (run 041 reached global route with setup +18.5 ps and hold +19.6 ps) |
 | Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
