@@ -6,7 +6,7 @@ toggles cleared through a request that the core acknowledges, review R61),
 with the clock stage's scan-input hold cells and the 30 ps setup margin of
 commit ``7100824`` (review R60). It was made with ``make grt NUM_CORES=8``
 from an empty set of stage stamps, since the RTL changed, and then ``make
-route NUM_CORES=12``, whose detailed route was stopped before it ended, so
+route NUM_CORES=12``, whose detailed route was stopped after its first pass, so
 that the session could land with the machine free for CI. The database
 through global route stays in the build cache.
 
@@ -85,6 +85,20 @@ The global-route database of run 041 (``make report-grt``). The worst ring-domai
 path at global route is +37.5 ps (``ring_scan_out``). The clock stage ran
 in 61% of run 040's time because its general hold repair met 4,211
 endpoints instead of 22,291.
+
+Detailed route, first pass
+--------------------------
+
+The detailed route ran at 12 threads, beside ``make report-grt`` for its
+first ten minutes, and was stopped after its first pass::
+
+   [INFO DRT-0199]   Number of violations = 37179.
+   [INFO DRT-0267] cpu time = 10:46:09, elapsed time = 00:59:04, memory = 36907.92 (MB), peak = 39430.38 (MB)
+
+Run 040's first pass, alone, left 37,271 violations after 49 minutes. The
+scan inputs' delay cells at their pins therefore leave the router's work
+about as it was, and the slow passes of run 040 (3 h 44 min in all) are
+still to be expected; their cause was not read.
 
 Checks on this RTL
 ------------------

@@ -418,7 +418,7 @@ cells where so marked.
      - n/a
      - 99,890 synthesized
    * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set
-     - global route; detailed route stopped
+     - global route; detailed route stopped after its first pass (37,179 violations, 59 min)
      - +18.5 (SS, global route, written database)
      - 0
      - +14.1 (FF, ``make report-grt``)

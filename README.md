@@ -97,7 +97,8 @@ Results so far:
   repair at the clock stage on 4,211 endpoints (run 040: 22,291), and on
   the written global-route database setup +18.5 ps and hold +19.6 ps with
   no overflow (run 040: -71.7 ps on the path that failed after routing).
-  Its detailed route was stopped before it ended
+  Its detailed route was stopped after its first pass, which left 37,179
+  violations after 59 minutes (run 040: 37,271 after 49)
   (`runs/041_toggle_clear_layout.rst`).
 
 Open: the layout of both revisions from this RTL through sign-off (run 041
