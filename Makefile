@@ -67,7 +67,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 # on its extraction and changed something, another round starts from its database, up to ECO_ROUNDS.
 ECO_ROUNDS ?= 3
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl -- $(ECO_ROUNDS)
+	@$(STAMP) $@ $(STAMPS)/route flow/eco.mk flow/eco.tcl flow/eco_port_skew.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl -- $(ECO_ROUNDS)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -f $(RESULTS)/5_4_eco.status $(WORK)/logs/asap7/harbinger_enc/base/5_4_eco_round*.log

@@ -259,6 +259,9 @@ dict for {name iterms} $clock_far {
 }
 puts "eco: $clock_moves register clock pins moved to a nearer leaf, $clock_stuck to $clock_leaves new leaf buffers"
 
+# registers on port paths back within ECO_PORT_SKEW of their clock's mean (sign-off: 50 ps)
+source [file join [file dirname [info script]] eco_port_skew.tcl]
+
 # Slew and capacitance on estimates, only where the extraction found a violator. On a clean
 # extraction the estimates still flagged four nets of run 021 and added seven buffers.
 set electrical 0

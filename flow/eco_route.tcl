@@ -14,8 +14,11 @@ if {![info exists eco_cells]} {
 
 # The changed nets keep 3 um around their guides. With the router's own number of access points
 # a pin, new cells under frozen wires kept their markers to the last iteration (run 023); 8 gave
-# most pins a way out. A marker left after 10 iterations stayed to the 64th, so the round ends there.
-foreach {name value} {ECO_ROUTE_MARGIN 3 ECO_ROUTE_MIN_ACCESS_POINTS 8 ECO_ROUTE_END_ITERATION 10
+# most pins a way out. In run 023 a marker left after 10 iterations stayed to the 64th; in run 040 the
+# markers were still falling at the 10th (13, 12, 12, 10, 10), with iterations of 10 s to 6 minutes
+# (18 minutes for all ten), and the next round, over the 1,109 nets around the ten markers, ended
+# with 104. So a round ends at the 30th iteration.
+foreach {name value} {ECO_ROUTE_MARGIN 3 ECO_ROUTE_MIN_ACCESS_POINTS 8 ECO_ROUTE_END_ITERATION 30
                       ECO_ROUTE_ROUNDS 3} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
