@@ -12,7 +12,9 @@ clocks, and ``make report-clock`` gives the tree's latencies by clock gate
 and its hold and delay cells. ``make grt`` and ``make report-grt`` stop at
 global routing, where a change is judged before detailed routing.
 ``make route`` ends at the routed and filled database. ``make eco`` then
-extracts it, repairs slew, capacitance and hold (and setup where negative) on
+extracts it, moves register clock pins over 55 ps of slew at SS to a nearer
+leaf, brings registers on port paths within 35 ps of their clock's mean
+arrival, repairs slew, capacitance and hold (and setup where negative) on
 the extracted parasitics, legalizes only the new and resized cells and
 reroutes their nets. ``make report-route`` (timing on extracted parasitics read
 at each corner, overflow, the router's markers and a picture) reads the

@@ -76,7 +76,9 @@ Its design, in this commit:
   its own, the clock stage and global route repair setup to 30 ps and keep
   that much when they add hold cells, a check after global route measures
   timing again (R60), and the ECO stage moves register clock pins that fail
-  clock slew to a nearer leaf.
+  clock slew to a nearer leaf and brings registers on port paths within
+  35 ps of their clock's mean arrival at each corner (`flow/eco_port_skew.tcl`;
+  sign-off allows 50 ps).
 
 Results so far:
 
