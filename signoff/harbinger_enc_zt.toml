@@ -70,8 +70,8 @@ reason = "the core's reset crosses to the ring node as a level through a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.command"]
-to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response", "u_regs.toggle", "u_regs.written", "_173814_.ENA"]
-reason = "the command word has its own register, loaded or cleared only together with the command toggle and held until the core's toggle has come back, and the registers act only on the synchronized toggle; _173814_ is the clock gate that synthesis gives u_regs.response, whose enable reads the command's write bit and address only while a command is pending"
+to = ["u_regs.config_error", "u_regs.config_stripe_rows", "u_regs.frame_error", "u_regs.line_error", "u_regs.response", "u_regs.toggle", "u_regs.written", "clknet_0__093302_.ENA"]
+reason = "the command word has its own register, loaded or cleared only together with the command toggle and held until the core's toggle has come back, and the registers act only on the synchronized toggle; the clock gate that synthesis gives u_regs.response (_173814_, which sign-off names by its buffered output clknet_0__093302_ on the routed layout) enables on the command's write bit and address only while a command is pending"
 
 [[crossing]]
 scheme = "qualified"
