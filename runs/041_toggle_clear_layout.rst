@@ -1,14 +1,17 @@
-Run 041: the base revision with the toggle clearing, through global route
-=========================================================================
+Run 041: the base revision with the toggle clearing, through sign-off
+=====================================================================
 
 Run 041 is the layout of release 1.1's RTL: commit ``24fccec`` (the command
 toggles cleared through a request that the core acknowledges, review R61),
 with the clock stage's scan-input hold cells and the 30 ps setup margin of
 commit ``7100824`` (review R60). It was made with ``make grt NUM_CORES=8``
 from an empty set of stage stamps, since the RTL changed, and then ``make
-route NUM_CORES=12``, whose detailed route was stopped after its first pass, so
-that the session could land with the machine free for CI. The database
-through global route stays in the build cache.
+route NUM_CORES=12``, whose detailed route was stopped after its first pass,
+so that the session could land with the machine free for CI. The next
+session restarted it from the global-route database with ``make signoff
+NUM_CORES=12 ZT_JOBS=8 SIGNOFF_ARGS=--record`` at commit ``88afc69``, whose
+ECO stage adds the port-register step (``flow/eco_port_skew.tcl``) and ends
+each round of its route at the 30th iteration.
 
 Cause of R60, read on run 040
 -----------------------------
@@ -86,19 +89,87 @@ path at global route is +37.5 ps (``ring_scan_out``). The clock stage ran
 in 61% of run 040's time because its general hold repair met 4,211
 endpoints instead of 22,291.
 
-Detailed route, first pass
---------------------------
+Detailed route
+--------------
 
-The detailed route ran at 12 threads, beside ``make report-grt`` for its
-first ten minutes, and was stopped after its first pass::
+The route ran alone at 12 threads, from the global-route database
+(``5_2_route.log``)::
 
-   [INFO DRT-0199]   Number of violations = 37179.
-   [INFO DRT-0267] cpu time = 10:46:09, elapsed time = 00:59:04, memory = 36907.92 (MB), peak = 39430.38 (MB)
+   pass 0   37,179 violations   57 min 55 s
+   pass 1    5,228              1 h 9 min 51 s
+   pass 2    3,889              52 min 35 s
+   pass 3      182              30 min 17 s
+   pass 4       10              6 min 32 s
+   pass 5        0              49 s
+   [INFO DRT-0267] cpu time = 38:31:11, elapsed time = 03:38:08, memory = 37776.59 (MB), peak = 43268.22 (MB)
+   Total wire length = 667233 um.
 
-Run 040's first pass, alone, left 37,271 violations after 49 minutes. The
-scan inputs' delay cells at their pins therefore leave the router's work
-about as it was, and the slow passes of run 040 (3 h 44 min in all) are
-still to be expected; their cause was not read.
+Run 040's route took 3 h 41 min and peaked at 43.9 GB. The cause of the
+slower passes since the clock gates (run 034 on) was not read.
+
+ECO stage
+---------
+
+On the routed extraction, before any change: setup +7.8 ps at SS, hold
++7.4 ps at FF, no slew or capacitance violator. The stage then:
+
+* moved 21 register clock pins over 55 ps of slew at SS to a nearer leaf
+  (the worst 93.7 ps, ``u_lane[2].u_coder_lane.u_bits.chunk[16]``), and 3
+  more to a new copy of their leaf buffer;
+* found 338 registers on port paths from -36.1 to +40.0 ps of their clock's
+  mean at SS and FF, 7 of them over 35 ps; it gave five of the pixel port's
+  ``rows_done`` registers two delay cells each and fed the gate
+  ``_173557_`` of two late chain-head registers of the tree map from
+  ``delaynet_124_core_clk`` through a new cell, which left them from -34.9
+  to +32.6 ps;
+* repaired hold with 3 cells (-2.6 to +5.4 ps on estimates).
+
+It added 15 cells, removed 1 buffer left without a load and rerouted 33 nets
+in one round: the scoped route went from 168 markers to 0 at its 24th
+iteration (915 s, 9.1 GB). After the round, on its extraction: setup
++7.8 ps at SS, hold +7.4 ps at FF, no violator. ECO with its extraction:
+31 min; final stage and GDS: 16 min.
+
+.. image:: 041_final.png
+   :width: 480
+
+The final database of run 041 (``flow/layout_image.py`` on ``6_final.def``).
+
+Sign-off of the base revision
+-----------------------------
+
+``signoff run signoff/harbinger_enc.toml -j 12 --record`` on the final
+database::
+
+   SIGNOFF FAIL harbinger_enc (not signed off): 26 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=99905 ... cell_area_um2=18355 wire_length_um=6.6722e+05 power_mw=64.171 period_ns=1 setup_slack_ns=0.007821 hold_slack_ns=0.007365 timed_endpoints=82686 ...
+
+The two failures and what was done:
+
+* ``crossings``: the entry for the ring node's command word named the
+  response register's clock gate ``_173814_.ENA``, but on the routed layout
+  sign-off names that gate by its buffered output, ``clknet_0__093302_.ENA``,
+  and listed the eight command bits to it as unlisted. Both configurations
+  now name it so (commit ``ce49125``); ``signoff run --only crossings`` on
+  the same database then passed 7 of 7.
+* ``clocks``: only the two pending rows failed, because nothing fails under
+  them any more, and they are removed from ``signoff/pending``:
+
+  - port skew, worst at SS: 46.5 ps (limit 50) at
+    ``u_tree_coder.u_map.component[0].u_component.child_words[6]``, 0 of 305
+    port registers over; 41.6 ps at TT and 38.3 ps at FF; the pixel port's
+    skid registers are no longer the worst;
+  - clock-pin slew at TT: 53.4 ps (limit 60), 0 of 19,882 pins over.
+
+Every other check passed: bench 16 of 16, coverage, mutants (the three
+known survivors: ``coder_lane.v:142``, ``lift_l25_state.v:194``,
+``binarizer.v:464``), gatesim 24 of 24, equivalence, RTL equivalence (63
+compare points on random cycles, as in release 1.0), slack 36 of 36, power
+64.17 mW (goal 90), IR drop 1.24% on VDD and 1.16% on VSS, DRC, LVS and
+routing. The figures above are in ``runs/signoff.csv``, written by this
+failing run. The base revision's own checks passed on the same database
+(scan shift through every chain, four-state on the RTL and on the
+synthesized and final netlists, gate reset, floorplan, SLVT share 6.3%).
 
 Checks on this RTL
 ------------------
@@ -115,7 +186,7 @@ Checks on this RTL
 Not done
 --------
 
-The detailed route, the ECO stage, the final database and both sign-off
-runs were not run to the end, so the routed timing of the R60 fix, port
-skew, clock slew at TT and revision 1's setup (``signoff/pending``) are not
-measured on this RTL.
+A whole sign-off run of the base revision with the crossing entry and the
+pending rows as they now stand; revision 1's sign-off on this layout (its
+ECO added 109 cells and removed 54, with setup at -59.8 ps on its estimates
+after sizing its new cells, and its final stage and own checks passed).

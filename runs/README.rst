@@ -419,15 +419,15 @@ cells where so marked.
      - not run
      - n/a
      - 99,890 synthesized
-   * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set
-     - global route; detailed route stopped after its first pass (37,179 violations, 59 min)
-     - +18.5 (SS, global route, written database)
+   * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set; the ECO stage's port-register step
+     - sign-off of the base revision (FAIL on a crossing entry's gate name and two stale pending rows, mended after it)
+     - +7.8 (SS, sign-off)
      - 0
-     - +14.1 (FF, ``make report-grt``)
+     - +7.4 (sign-off)
      - 0 (global route)
-     - not run
-     - n/a
-     - 99,686 synthesized
+     - pass
+     - 18,355
+     - 99,905 synthesized
 
 DRC is not run before routing. The hold figures are dominated by the
 ring domain, whose 300 ps uncertainty every hold path must cover; before

@@ -1,19 +1,19 @@
 name,figure,value
 harbinger_enc,bench_cycles_per_pixel,2
 harbinger_enc,bench_ring_response_cycles,6
-harbinger_enc,cell_area_um2,19351.3
+harbinger_enc,cell_area_um2,18354.7
 harbinger_enc,core_area_um2,49783.9
 harbinger_enc,die_area_um2,51702.7
-harbinger_enc,excepted_endpoints,344
+harbinger_enc,excepted_endpoints,364
 harbinger_enc,exceptions,8
-harbinger_enc,hold_slack_ns,0.010335
+harbinger_enc,hold_slack_ns,0.007365
 harbinger_enc,max_delays_ns,1
 harbinger_enc,period_ns,1
-harbinger_enc,power_mw,100.229
-harbinger_enc,setup_slack_ns,0.002912
-harbinger_enc,synth_cells,126098
-harbinger_enc,timed_endpoints,81842
-harbinger_enc,wire_length_um,707191
+harbinger_enc,power_mw,64.1712
+harbinger_enc,setup_slack_ns,0.007821
+harbinger_enc,synth_cells,99905
+harbinger_enc,timed_endpoints,82686
+harbinger_enc,wire_length_um,667215
 harbinger_enc_zt,bench_cycles_per_pixel,2
 harbinger_enc_zt,bench_ring_response_cycles,6
 harbinger_enc_zt,cell_area_um2,19356.7

@@ -49,9 +49,9 @@ difference, and the known weaknesses. Release 1.0 builds from
 Release 1.1 is to take each revision to at most 90.0 mW on the workload run
 (the locked goal `power_mw`) and to carry the mends of the register ring and
 the pixel port, with the function, bitstream, outline, pins and every other
-limit unchanged. It is not laid out and signed off yet, so release 1.0
-remains the signed-off release, and the targets table below gives release
-1.0's figures, which rest on the RTL before commit `0d28a9e`.
+limit unchanged. It is not signed off yet, so release 1.0 remains the
+signed-off release, and the targets table below gives release 1.0's
+figures, which rest on the RTL before commit `0d28a9e`.
 
 Its design, in this commit:
 
@@ -82,30 +82,31 @@ Its design, in this commit:
 
 Results so far:
 
-- Both gated revisions went through sign-off once on the RTL before the ring
-  mends (run 037): 63.99 mW on the workload run for the base revision and
-  64.35 mW for revision 1 (release 1.0: 100.23 and 100.56), IR drop 1.23% on
-  VDD, DRC and LVS passing, revision 1's ECO at 136 added cells. Three items
-  failed there and stay in `signoff/pending` until a layout of this RTL
-  measures them: the pixel port's skid registers 69.6 ps from the clock's
-  mean (limit 50), clock-pin slew at TT of 64.1 ps (limit 60) in one
-  `lift_l25` window, and revision 1's setup (-81.2 ps).
-- On this commit's RTL, sign-off's own bench check passes all 16 items on the
-  locked testbench, and its coverage and mutant checks pass (`make
-  zt-bench` for revision 1); the handover testbench passes its seven runs,
-  and the four-state checks pass on the RTL (`checks/fourstate.sh`).
-- Run 041, the RTL of commit `24fccec` and this flow, through global route:
-  1,755 ring hold cells and 19,308 scan hold cells set at their pins, hold
-  repair at the clock stage on 4,211 endpoints (run 040: 22,291), and on
-  the written global-route database setup +18.5 ps and hold +19.6 ps with
-  no overflow (run 040: -71.7 ps on the path that failed after routing).
-  Its detailed route was stopped after its first pass, which left 37,179
-  violations after 59 minutes (run 040: 37,271 after 49)
-  (`runs/041_toggle_clear_layout.rst`).
+- Run 041 laid out the base revision of commit `24fccec`'s RTL with this
+  flow and signed it off once (`runs/041_toggle_clear_layout.rst`): detailed
+  route to 0 violations in 3 h 38 min (667,233 um), the ECO stage's one round
+  with 15 added cells and 0 router markers, then setup +7.8 ps at SS, hold
+  +7.4 ps, 64.17 mW on the workload run (goal 90; release 1.0: 100.23), IR
+  drop 1.24% on VDD, port skew 46.5 ps at SS (limit 50), clock-pin slew
+  53.4 ps at TT (limit 60), DRC, LVS, bench 16 of 16, coverage, mutants and
+  gate-level runs passing. That sign-off ended FAIL on two items, both
+  mended after it: the crossing entry of the ring node's command word named
+  the response register's clock gate as synthesis names it, not as sign-off
+  names it on the routed layout (`signoff run --only crossings` then passed
+  on the same database), and the two pending rows of run 037 for port skew
+  and clock slew, under which nothing fails any more, are removed.
+  `runs/signoff.csv` holds that run's figures.
+- Revision 1's ECO on run 041 added 109 cells and removed 54 with no router
+  marker, and its final stage and own checks passed; its setup after sizing
+  its new cells was -59.8 ps on placement estimates, so its pending setup
+  row stays until its sign-off measures it.
+- On this commit's RTL, the handover testbench passes its seven runs and the
+  four-state checks pass on the RTL (`checks/fourstate.sh`) and on the
+  synthesized and final netlists of run 041.
 
-Open: the layout of both revisions from this RTL through sign-off (run 041
-from its detailed route on), revision 1's ECO on it, a recorded sign-off (`runs/signoff.csv` still holds
-release 1.0's figures), the views of revision 1 and the release run.
+Open: a whole sign-off of the base revision that ends `SIGNOFF PASS`,
+revision 1's sign-off on run 041, the views of revision 1 and the release
+run.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
@@ -217,7 +218,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Second review of the plan (six cases) | done: review findings R17 to R20, with R12 and R13 for the two cases found before; the models' restart at every segment stays open (R19) |
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
-| Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; the layout of both revisions and their sign-off are open (run 041 reached global route with setup +18.5 ps and hold +19.6 ps) |
+| Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; run 041 laid out the base revision and its sign-off failed only on a crossing entry's gate name and two stale pending rows, both mended since; a passing whole sign-off of both revisions is open |
 | Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
