@@ -183,10 +183,25 @@ Checks on this RTL
   steps passed, 0 failed; placement took 32 minutes beside this run's
   clock stage.
 
+Revision 1
+----------
+
+Revision 1's ECO on this layout's ECO database added 109 cells and removed
+54, moved none, and left 0 router markers (1,490 s at 8 threads, beside the
+base revision's sign-off). Sizing its new cells took setup on placement
+estimates from -199.7 to -59.8 ps. Its final stage and own checks passed.
+Its sign-off (``signoff run signoff/harbinger_enc_zt.toml -j 12 --record``)
+was stopped after 17 minutes so that the session could land; by then it had
+passed lock, size, placement, structure, bench 16 of 16, design, crossings 7
+of 7 (with the entry's new gate name), grid, coverage, macros, mutants,
+frozen 5 of 5, parasitics, electrical and corners, and reported setup at SS::
+
+   setup/func/SS: -0.055619 ns (at least 0), u_binarizer.word_data[50]$_DFFE_PP_/QN to u_binarizer.item2_length_unary23[3]$_DFFE_PP_/D; 4 of 41178 endpoints miss, by 0.1523 ns in all
+
+which stays a pending row. The remaining checks were not run.
+
 Not done
 --------
 
 A whole sign-off run of the base revision with the crossing entry and the
-pending rows as they now stand; revision 1's sign-off on this layout (its
-ECO added 109 cells and removed 54, with setup at -59.8 ps on its estimates
-after sizing its new cells, and its final stage and own checks passed).
+pending rows as they now stand; revision 1's setup, and its whole sign-off.

@@ -97,16 +97,18 @@ Results so far:
   and clock slew, under which nothing fails any more, are removed.
   `runs/signoff.csv` holds that run's figures.
 - Revision 1's ECO on run 041 added 109 cells and removed 54 with no router
-  marker, and its final stage and own checks passed; its setup after sizing
-  its new cells was -59.8 ps on placement estimates, so its pending setup
-  row stays until its sign-off measures it.
+  marker, and its final stage and own checks passed. Its sign-off was
+  stopped after 17 minutes to land: the checks it had reached passed,
+  crossings and frozen among them, except setup at SS, -55.6 ps on four
+  member-code endpoints through the ECO's new cells, which stays in
+  `signoff/pending`.
 - On this commit's RTL, the handover testbench passes its seven runs and the
   four-state checks pass on the RTL (`checks/fourstate.sh`) and on the
   synthesized and final netlists of run 041.
 
 Open: a whole sign-off of the base revision that ends `SIGNOFF PASS`,
-revision 1's sign-off on run 041, the views of revision 1 and the release
-run.
+revision 1's setup and its whole sign-off, the views of revision 1 and the
+release run.
 
 The figures in this README come from the release run, whose databases are
 byte for byte those of runs 027 (base) and 028 (revision 1), unless the Run
