@@ -277,8 +277,9 @@ time-out of twelve ``ring_clk`` cycles for each node on the ring plus four
      - not ready, nothing was executed: the core is in reset, or it has not
        yet answered a command that the node handed over before a ring reset
        (at most four ``core_clk`` cycles plus three ``ring_clk`` cycles after
-       that handover), or the ring node is clearing its command toggle after
-       both resets (Resets)
+       that handover), or both resets have just ended (at most eight
+       ``core_clk`` cycles plus eight ``ring_clk`` cycles after the later
+       reset port rises, Resets)
    * - 2
      - no register at this address, nothing was changed
 
@@ -401,7 +402,8 @@ reset and the core's, the ring node asks the core to follow, holds the
 request until the core acknowledges it, and only then clears its command
 toggle. The core follows while the request stands and for four ``core_clk``
 cycles after it falls, so the clearing neither runs nor replays a command,
-whatever the two clock periods. Until the acknowledge has fallen again, a
-command for this node is answered with status 1. At power-up both resets
+whatever the two clock periods. Until eight ``core_clk`` cycles plus eight
+``ring_clk`` cycles after the later of the two reset ports rises, a command
+for this node may be answered with status 1. At power-up both resets
 must be low together, with both clocks running, for at least four cycles of
 the slower clock, which sets both toggles.

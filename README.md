@@ -221,7 +221,7 @@ the base revision's sign-off, and its sign-off (50 min) after it: the whole
 | Closure of the base revision to `SIGNOFF PASS`, rebuilt by `make signoff` in under 5 hours | done: the whole sign-off of run 027 ends `SIGNOFF PASS` with the own checks passing on the same database, recorded in `runs/signoff.csv`; the release run 029 rebuilt that database byte for byte from a clean checkout and signed it off again in 4 h 46 min (R22); the outline is fixed at 51,703 um2 (R21); the clock stage keeps its largest buffers out of macro row ends (R37), and the drop is 1.80% on VDD; the ECO stage routes only the changed nets (R24, R39: 33 minutes); review findings R21 to R28 and R37 to R40 are entered. Listed misses: the detailed route's peak of 42.3 GiB, which follows the share of the die routed in a pass and not the thread count (R23, run 030), and CI's 38 minutes against 20 (R27) |
 | Zero-tree revision, hand-off views of both revisions, release 1.0 | done: the plan in the specification, reviewed by a fresh reviewer (R29 to R36: the record mark had no effect and is dropped, so the change has no new flip-flop); the change as patches in `eco/`, with `make zt-bench` passing the function checks on it (12 runs, directed zero-tree cases, 2.0000 cycles per pixel, coverage and mutants at the base's figures); the ECO on the base revision's routed database (107 cells added, 45 removed, 0 moved, 0 router markers); revision 1's whole sign-off ends `SIGNOFF PASS` after the fix of a short (R40, run 028) and again under the release bars (run 029); `make views` for both revisions, every view check passing, pin order and LEF byte for byte equal; the release run 029 from a clean checkout of `3b9ddd2`; the release note `doc/release.rst`. Not met as written: the two sign-off runs go one after the other, since side by side they overflow the machine's memory (each holds up to 24 GB in its main process and up to 10 GB in its tools); the SPEF is one file for SS and FF, since the platform's extraction rules hold one corner |
 | Register ring and pixel port: four faults at legal input, the command toggles after power-up in four-state simulation, and one signed-off layout of both revisions | open: the RTL mends, the locked testbench, the handover testbench with its joint-reset run, the four-state checks on the RTL and the netlists, and the documents have landed and pass; sign-off's own bench, coverage and mutant checks run on the locked testbench again; run 041 laid out the base revision and its sign-off failed only on a crossing entry's gate name and two stale pending rows, both mended since; a passing whole sign-off of both revisions is open |
-| Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring |
+| Interface documents: false statements and gaps | done: the interface, specification, integration notes and bitstream describe the design as it behaves, including the mended register ring and the window after both resets in which a command may be answered with status 1, in cycles at the ports |
 | Release 1.1: power of both revisions at most 90.0 mW on the workload, the same limits otherwise | open: the record of release 1.0's power (run 031), the plan with its review (R41 to R58), the clock gates in the RTL and synthesis, and a trial through global route (runs 032, 033) have landed; the gated base through detailed route (run 034) and the clock stage's balance step (run 035) have landed; both gated revisions went through sign-off in run 037 at 63.99 and 64.35 mW, failing on three items of the late clock branches (`signoff/pending`); their fix, a recorded sign-off, revision 1's views and the release run are open |
 
 ## Tools
