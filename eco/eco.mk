@@ -85,8 +85,10 @@ zt-synth: $(ZT_RESULTS)/1_2_yosys.v
 # placed database, in a work folder of its own (ZT_ECO_WORK).
 ZT_BASE_STAGE ?= 5_route
 ZT_MAX_ADDED = 150
-# setup margin for the sizing of the new cells on placement estimates
+# setup margin for the sizing of the new cells and the logic ahead of their endpoints, on
+# placement estimates, and the hold slack below which an existing cell is not sized
 ZT_SETUP_MARGIN = 40
+ZT_HOLD_GUARD = 25
 ZT_ECO_WORK ?= $(ZT_WORK)
 ZT_ECO_RESULTS = $(ZT_ECO_WORK)/results/asap7/harbinger_enc/base
 ZT_ECO_STAMPS = $(ZT_ECO_WORK)/stamps
@@ -98,7 +100,7 @@ $(ZT_ECO_STAMPS)/eco: $(ZT_RESULTS)/1_2_yosys.v FORCE
 	@$(STAMP) $@ $(RESULTS)/$(ZT_BASE_STAGE).odb $(ZT_RESULTS)/1_2_yosys.v eco/member_correction.v \
 	  $(ZT)/rtl/binarizer_unary.v eco/zt_eco.tcl eco/zt_patch.py eco/zt_netlist.py eco/zt_gates.py flow/route.mk \
 	  flow/eco.mk flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_wires.tcl \
-	  -- $(DONT_USE_CELLS) $(ZT_MAX_ADDED) $(ZT_SETUP_MARGIN)
+	  -- $(DONT_USE_CELLS) $(ZT_MAX_ADDED) $(ZT_SETUP_MARGIN) $(ZT_HOLD_GUARD)
 
 $(ZT_ECO_RESULTS)/5_route.odb: $(ZT_ECO_STAMPS)/eco
 	rm -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
@@ -107,7 +109,7 @@ $(ZT_ECO_RESULTS)/5_route.odb: $(ZT_ECO_STAMPS)/eco
 	$(ZT_ORFS_ECO) run RUN_SCRIPT=eco/zt_eco.tcl RUN_LOG_NAME_STEM=5_4_zt_eco \
 	  ZT_BASE_ODB=$(RESULTS)/$(ZT_BASE_STAGE).odb ZT_SYNTH=$(ZT_RESULTS)/1_2_yosys.v \
 	  ZT_CORRECTION=eco/member_correction.v ZT_PLAN_DIR=$(ZT_ECO_WORK)/plan ZT_MAX_ADDED=$(ZT_MAX_ADDED) \
-	  ZT_BASE_SDC=$(RESULTS)/$(ZT_BASE_STAGE).sdc ZT_SETUP_MARGIN=$(ZT_SETUP_MARGIN)
+	  ZT_BASE_SDC=$(RESULTS)/$(ZT_BASE_STAGE).sdc ZT_SETUP_MARGIN=$(ZT_SETUP_MARGIN) ZT_HOLD_GUARD=$(ZT_HOLD_GUARD)
 	test -f $(ZT_ECO_RESULTS)/5_4_zt_eco.odb
 	cp $(ZT_ECO_RESULTS)/5_4_zt_eco.odb $@
 	cp $(RESULTS)/$(ZT_BASE_STAGE).sdc $(ZT_ECO_RESULTS)/5_route.sdc

@@ -189,41 +189,114 @@ check_placement -verbose
 global_connect
 
 # The new cells lengthen paths that the base closed without them (run 037: ten of them added
-# 244 ps to a 979 ps path, -81 ps at SS). They alone are sized and swapped to faster flavors for
-# setup, on placement estimates, while every other cell stays as it is.
+# 244 ps to a 979 ps path, -81 ps at SS). Sizing the new cells alone left run 041's revision at
+# -55.6 ps at SS, on paths that start through the base's own slow fanout buffers and R-flavor
+# gates. So the new cells and the logic ahead of the endpoints that they slow are sized and
+# swapped to faster flavors for setup, on placement estimates: combinational cells only, none on a
+# clock net, and none whose output has less than ZT_HOLD_GUARD of hold slack, since a faster cell
+# there could break hold at FF. Every other cell stays as it is, and no cell is added.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 log_cmd estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(ZT_BASE_SDC)
+set new_names [lmap inst $added_insts {$inst getName}]
+set new_pins [get_pins -of_objects [get_cells $new_names]]
+puts "zt eco: before sizing, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -through $new_pins -format end -group_path_count 10
+
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -through $new_pins -slack_max $::env(ZT_SETUP_MARGIN) \
+                -group_path_count 10000 -endpoint_path_count 1] {
+  lappend endpoints [get_property $path endpoint]
+}
+set sized [dict create]
+foreach inst $added_insts {
+  dict set sized [$inst getName] 1
+}
+set guarded 0
+if {[llength $endpoints]} {
+  foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $sized $name] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock_net 0
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_property $pin direction] eq "output" && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_net 1
+        }
+        lappend outputs $pin
+      }
+    }
+    if {$clock_net || ![llength $outputs]} continue
+    set keep 0
+    set critical 0
+    foreach pin $outputs {
+      set setup [pin_slack $pin max]
+      set hold [pin_slack $pin min]
+      if {$setup eq "" || $hold eq "" || $hold < $::env(ZT_HOLD_GUARD)} {
+        set keep 1
+      } elseif {$setup < $::env(ZT_SETUP_MARGIN)} {
+        set critical 1
+      }
+    }
+    if {$keep} {
+      incr guarded
+    } elseif {$critical} {
+      dict set sized $name 1
+    }
+  }
+}
+puts "zt eco: [llength $endpoints] endpoints through the new cells under the margin;\
+  [expr {[dict size $sized] - $added}] cells ahead of them under the margin may be sized with the\
+  new ones, $guarded kept for their hold slack or clock"
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $added_insts $inst] < 0} {
+  if {![dict exists $sized [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 set masters {}
-foreach inst $added_insts {
-  lappend masters [[$inst getMaster] getName]
+dict for {name unused} $sized {
+  dict set masters $name [[$block findInst $name] getMaster]
 }
-puts "zt eco: before sizing, setup [format %.1f [worst_slack -max]] ps"
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $added_insts {$inst getName}]]] \
-  -format end -group_path_count 10
 log_cmd repair_timing -setup -setup_margin $::env(ZT_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
-set resized 0
-foreach inst $added_insts master $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
+set resized_new 0
+set resized_old {}
+dict for {name master} $masters {
+  if {[[$block findInst $name] getMaster] ne $master} {
+    if {[lsearch -exact $new_names $name] >= 0} {
+      incr resized_new
+    } else {
+      lappend resized_old $name
+    }
   }
 }
-puts "zt eco: $resized new cells resized, setup [format %.1f [worst_slack -max]] ps"
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $added_insts {$inst getName}]]] \
-  -format end -group_path_count 10
+puts "zt eco: $resized_new new cells and [llength $resized_old] existing cells resized,\
+  setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -through $new_pins -format end -group_path_count 10
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+# the new cells and the resized ones are legalized, every other cell stays where it is
+set free [dict create]
+foreach name $resized_old {
+  dict set free $name 1
+}
 foreach inst $locked {
-  $inst setPlacementStatus LOCKED
+  if {![dict exists $free [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 log_cmd detailed_placement
 foreach inst $locked {
@@ -241,6 +314,9 @@ if {!$routed} {
 set changed {}
 foreach inst $added_insts {
   dict set changed [$inst getName] 1
+}
+foreach name $resized_old {
+  dict set changed $name 1
 }
 set rerouted 0
 foreach net [$block getNets] {
