@@ -16,7 +16,7 @@ the register ring's mended handshake, with a random simulation in which
 samples near an edge resolve either way, gave R59. The project found R60
 in the routed database of run 040, and R61 in a four-state simulation of the
 power-up resets; a review of R61's fix by simulation found the faults of its
-first version.
+first version. The project found R62 in revision 1's sign-off on run 041.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +703,8 @@ first version.
        and the name-only gate comparison reported the 18 unnamed pairs as 36
        differences; with both changes, the comparison passes, the
        moved-clock netlist still fails it, and the planner's edit of the new
-       base netlist matches revision 1. Revision 1's ECO on a routed release
-       1.1 base is open.
+       base netlist matches revision 1. Run 041: revision 1's ECO on the
+       routed release 1.1 base passes sign-off, frozen clock tree included.
    * - R59
      - A ring reset that cleared the command toggle under a hold level, held
        until the core reported that it followed, let a stale report release
@@ -746,7 +746,9 @@ first version.
        timing again and repairs setup once more where it fails.
      - Run 040 (``runs/040_ring_mend_route.rst``) for the cause. Run 041:
        setup +18.5 ps and hold +19.6 ps on the written global-route
-       database, measured by the new check; the routed figures are open.
+       database, measured by the new check; after detailed route and the
+       ECO stage, sign-off gives setup +7.8 ps at SS and hold +7.4 ps at
+       FF.
    * - R61
      - In four-state simulation, with both resets low for 40 ring cycles at
        power-up, the ring node's command toggle and the core's stay unknown,
@@ -783,3 +785,19 @@ first version.
        disagrees with execution, and found that a ring reset starting
        within the ring domain's view of a core reset counts as both
        (interface, Resets).
+   * - R62
+     - Revision 1's ECO sized only its new cells for setup. On the gated
+       base of run 041 that left -55.6 ps at SS on four member-code
+       endpoints: ``item2_length_unary23`` takes its clock 83 ps before
+       ``word_data`` launches, and the path spends 218 ps in three of the
+       base's fanout cells before it reaches the new cells.
+     - serious
+     - The ECO also sizes the combinational cells ahead of the endpoints
+       that the new cells bring under its 40 ps setup margin, on placement
+       estimates, except cells on a clock net and cells with under 25 ps
+       of hold slack at their output; it adds no cell for that, and the
+       resized cells' nets are rerouted with the new ones (specification,
+       Size and placement).
+     - Run 041 (``runs/041_toggle_clear_layout.rst``): 46 existing cells
+       resized and 3 moved, and revision 1's sign-off ends ``SIGNOFF PASS``
+       with setup +8.0 ps at SS and hold +7.3 ps at FF.

@@ -854,6 +854,17 @@ worst of them is therefore estimated to keep about 60 ps. The delays come
 from the correction mapped alone and without wires, so the slack of the ECO's
 own database decides.
 
+On the gated base revision of run 041 that estimate does not hold: the
+item-2 registers take their clock 83 ps before ``word_data`` launches, and
+the path reaches the correction through the base's fanout buffers. Sized
+alone, the new cells left setup at -55.6 ps at SS. The ECO therefore also
+sizes the combinational cells ahead of the endpoints that the new cells bring
+under 40 ps of setup slack, on placement estimates, except cells on a clock
+net and cells whose output has under 25 ps of hold slack, and it adds no cell
+for that. On run 041 it resized 46 existing cells and moved 3, and
+revision 1's sign-off gave setup +8.0 ps at SS
+(``runs/041_toggle_clear_layout.rst``).
+
 The ECO must add at most 150 cells and move at most 300 existing ones, must be
 proved equivalent to the revision 1 RTL, and is signed off again with the
 limits of revision 0. The workload run must stay at or below 2.0 cycles per

@@ -1,5 +1,5 @@
-Run 041: the base revision with the toggle clearing, through sign-off
-=====================================================================
+Run 041: both revisions with the toggle clearing, through sign-off
+==================================================================
 
 Run 041 is the layout of release 1.1's RTL: commit ``24fccec`` (the command
 toggles cleared through a request that the core acknowledges, review R61),
@@ -200,8 +200,92 @@ frozen 5 of 5, parasitics, electrical and corners, and reported setup at SS::
 
 which stays a pending row. The remaining checks were not run.
 
-Not done
---------
+Second sign-off of the base revision
+------------------------------------
 
-A whole sign-off run of the base revision with the crossing entry and the
-pending rows as they now stand; revision 1's setup, and its whole sign-off.
+``signoff run signoff/harbinger_enc.toml -j 10 --record`` on the same final
+database, at commit ``020143a`` (the crossing entry with the gate's routed
+name, no pending row), took 67 minutes::
+
+   SIGNOFF PASS harbinger_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_ring_response_cycles=6 bench_cycles_per_pixel=2 synth_cells=99905 die_area_um2=51703 core_area_um2=49784 cell_area_um2=18355 wire_length_um=6.6722e+05 power_mw=64.171 period_ns=1 setup_slack_ns=0.007821 hold_slack_ns=0.007365 timed_endpoints=82686 exceptions=8 excepted_endpoints=364 max_delays_ns=1
+
+Its figures equal the first run's, so ``runs/signoff.csv`` is unchanged.
+Items as sign-off gave them:
+
+* setup at SS +7.8 ps (func), ``u_lane[1].u_coder_lane.u_bits.emit_run[0]``
+  to ``piece_length_reg[3]``; hold at FF +7.4 ps, a scan input of
+  ``u_packer.out_data[104]``; slew 0.3069 ns at SS (limit 0.32);
+* port skew at SS 46.5 ps (limit 50), 41.6 ps at TT, 38.3 ps at FF; clock-pin
+  slew at TT 53.4 ps (limit 60);
+* power 64.17 mW on the workload run at TT (goal 90): macros 35.40 mW,
+  clock 13.82 mW, sequential 9.57 mW, combinational 5.39 mW;
+* IR drop 1.24% (8.69 mV) on VDD at ``clkbuf_leaf_24_core_clk``, 1.16% on
+  VSS;
+* bench 16 of 16 (the twelve runs took 50 s, over the 40 s above which
+  sign-off notes that gate-level runs and mutants slow), coverage 99.06% of
+  lines and 98.86% of branches, mutants 96.7% and 90% with the three known
+  survivors, gatesim 24 of 24, equivalence with synthesis (19,896
+  registers), equivalence with the RTL (63 of 61,235 compare points on
+  random cycles), crossings 7 of 7;
+* DRC on 111 of 551 windows (59,129 markers in the 16 rules that stock
+  blocks break, not judged), LVS, routing.
+
+Revision 1: sizing ahead of its endpoints
+-----------------------------------------
+
+Read on revision 1's first final database: the path at -55.6 ps launches at
+``u_binarizer.word_data[50]`` 83 ps later than it captures at
+``item2_length_unary23[3]``, whose clock the frozen tree fixes, and spends
+218 ps in three of the base's fanout cells (``fanout9135``, a BUFx2 with 22
+loads and 128 ps of slew; ``_095566_``, an INVx2 with 16; ``place7486``, a
+BUFx2 with 19) and R-flavor gates before the ECO's seven new cells. Sizing
+the new cells alone cannot take that back. Since commit ``68611be`` the ECO
+also sizes the combinational cells ahead of the endpoints that the new
+cells slow under the 40 ps margin, on placement estimates, except cells on a
+clock net and cells whose output has under 25 ps of hold slack.
+
+``make zt-final ZT_JOBS=4`` on the base revision's ECO database (1,910 s for
+the ECO, beside the base revision's sign-off)::
+
+   zt eco: before sizing, setup -199.7 ps, hold -22.9 ps
+   zt eco: 8 endpoints through the new cells under the margin; 149 cells ahead of them under the margin may be sized with the new ones, 1 kept for their hold slack or clock
+   zt eco: 24 new cells and 46 existing cells resized, setup -12.0 ps, hold -22.9 ps
+   zt eco: 109 cells added, 54 removed, 3 moved, 245 nets rerouted, 0 router markers, 1910 s, peak 3.8 GB
+
+The figures before the route are on placement estimates for every net, so
+they read below the routed ones; the worst path through the new cells was
++49.9 ps there. On the final database's extraction at SS, setup is +8.0 ps,
+and the four member-code endpoints are off the worst list (the worst is the
+base's own lane-1 path). The revision's own checks passed on it (scan
+shift, four-state on its final netlist, gate reset, SLVT share 6.3%).
+
+Sign-off of revision 1
+----------------------
+
+``signoff run signoff/harbinger_enc_zt.toml -j 12 --record`` on that final
+database, at commit ``68611be`` with the pending row removed, took 52
+minutes::
+
+   SIGNOFF PASS harbinger_enc_zt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_ring_response_cycles=6 bench_cycles_per_pixel=2 synth_cells=1.0046e+05 die_area_um2=51703 core_area_um2=49784 cell_area_um2=18360 wire_length_um=6.6772e+05 power_mw=64.534 period_ns=1 setup_slack_ns=0.007976 hold_slack_ns=0.007339 timed_endpoints=82686 exceptions=8 excepted_endpoints=364 max_delays_ns=1
+
+Items as sign-off gave them: setup at SS +8.0 ps on the base's lane-1 path;
+hold at FF +7.3 ps on the same scan input as the base; frozen 5 of 5 (ports,
+pins, pin order, outline, clock tree); goals 109 cells added and 3 moved;
+port skew 46.4 ps at SS; clock-pin slew 53.4 ps at TT; power 64.53 mW; IR
+drop 1.25% on VDD and 1.16% on VSS; bench 16 of 16 (53 s), coverage 99.07%
+and 98.86%, mutants 96.7% and 90% with the same three survivors, gatesim 24
+of 24, equivalence with revision 1's synthesis (19,896 registers) and with
+its RTL (63 compare points on random cycles), crossings 7 of 7, DRC, LVS and
+routing. ``runs/signoff.csv`` now holds these figures for revision 1.
+
+Views
+-----
+
+``make views`` for each revision, with ``VIEWS_RESULTS`` naming the results
+folder by its absolute path so that make takes the final databases as they
+are: every view check passed for both (the LEF's pins against the GDS's
+labels, both Liberty views against the block at SS and FF, pin order, 245
+signal pins). They were made again after the comment change in
+``constraints/boundary.sdc``, whose comments the hand-off SDC views carry.

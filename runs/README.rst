@@ -419,8 +419,8 @@ cells where so marked.
      - not run
      - n/a
      - 99,890 synthesized
-   * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set; the ECO stage's port-register step
-     - sign-off of the base revision (FAIL on a crossing entry's gate name and two stale pending rows, mended after it)
+   * - 041 release 1.1 RTL (toggle clearing) with scan-input hold cells and 30 ps setup margin, from an empty stage set; the ECO stage's port-register step; revision 1's ECO sizing ahead of its endpoints
+     - sign-off of both revisions: ``SIGNOFF PASS`` (base 28 passed, revision 1 29 passed, setup +8.0 and hold +7.3 there), after a first base run that failed on a crossing entry's gate name and two stale pending rows
      - +7.8 (SS, sign-off)
      - 0
      - +7.4 (sign-off)
